@@ -1,0 +1,80 @@
+# Tool commands of the build
+
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= laypnr
+PICTURE_EXE ?= openroad
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+SYNTH_THREADS ?= 4
+PNR_THREADS ?= 8
+
+# Synthesis
+SYNTH_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+             $(SRAM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+# The constraints source the sign-off command's helper
+SDC_READ_DIR ?= /opt/signoff
+SYNTH_DONT_USE = $(shell sed -n 's/^override export DONT_USE_CELLS *= *//p' $(FLOW_CONFIG))
+
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha256
+	mkdir -p $(SYNTH_DIR)
+	DESIGN_NAME=$(DESIGN) SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_LIBS="$(SYNTH_LIBS)" TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" RTL_DIR=$(RTL_DIR) RTL_DEFINES="$(RTL_DEFINES)" \
+	RTL_FILES="$(RTL_FILES)" SDC_FILE=$(abspath $(SDC_FILE)) SDC_READ_DIR=$(SDC_READ_DIR) \
+	$(SYNTH_EXE) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
+
+# Layout, on the stock flow scripts with the router in place of OpenROAD.
+# The synthesized netlist is handed in as the flow's own synthesis result,
+# and -o keeps make from rebuilding it.
+PNR_WORK = $(abspath $(BUILD_DIR))/pnr
+PNR_RESULTS = $(PNR_WORK)/results/ihp-sg13g2/$(DESIGN)/base
+PNR_REPORTS = $(PNR_WORK)/reports/ihp-sg13g2/$(DESIGN)/base
+PNR_LOGS = $(PNR_WORK)/logs/ihp-sg13g2/$(DESIGN)/base
+PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(PNR_WORK) \
+           FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(shell command -v $(PNR_EXE)) \
+           NUM_CORES=$(PNR_THREADS) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+           DESIGN_SDC=$(abspath $(SDC_FILE)) RTL_DIR=$(abspath $(RTL_DIR)) \
+           CODE_PACKAGE=$(abspath $(CODE_PACKAGE)) \
+           -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc \
+           $(foreach script,macro_place pdn fastroute,-o $(abspath flow/$(script).tcl))
+
+# The layout stamp covers every script and setting, so the stock flow's own
+# date checks on the scripts it names are turned off, and a changed input
+# redoes the whole layout.
+$(PNR_RESULTS)/1_2_yosys.v: $(STAMP_DIR)/layout.sha256
+	rm -rf $(PNR_WORK)
+	mkdir -p $(PNR_RESULTS) $(PNR_LOGS) $(PNR_REPORTS)
+	cp $(SYNTH_NETLIST) $(PNR_RESULTS)/1_2_yosys.v
+	cp $(SDC_FILE) $(PNR_RESULTS)/1_2_yosys.sdc
+
+pnr-%: $(PNR_RESULTS)/1_2_yosys.v
+	$(PNR_MAKE) $*
+
+# Reports and picture of the placed design
+PLACED_REPORTS = $(BUILD_DIR)/reports
+
+$(PLACED_REPORTS)/placed.def: $(PNR_RESULTS)/3_place.odb $(STAMP_DIR)/reports.sha256
+	mkdir -p $(PLACED_REPORTS)
+	cd $(PNR_RESULTS) && WORK=$(abspath $(PLACED_REPORTS)) PROJECT_DIR=$(CURDIR) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) RESULTS_DIR=$(PNR_RESULTS) \
+	  DESIGN_SDC=$(abspath $(SDC_FILE)) \
+	  $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS) $(CURDIR)/flow/report_placed.tcl \
+	  2>&1 | tee $(abspath $(PLACED_REPORTS))/report_placed.log; test $${PIPESTATUS[0]} -eq 0
+
+doc/layout_placed.png: $(PLACED_REPORTS)/placed.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(abspath $<) IMAGE=$(abspath $@) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	  $(PICTURE_EXE) -gui -no_init -threads $(PNR_THREADS) flow/picture.tcl
+
+CHECK_DEF ?= $(PLACED_REPORTS)/placed.def
+check-floorplan: $(CHECK_DEF)
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) PLACED_DEF=$(abspath $(CHECK_DEF)) \
+	  FLOW_CONFIG=$(abspath $(FLOW_CONFIG)) PIN_ORDER_FILE=flow/pin_order.cfg \
+	  SYNTH_CELLS=$(SYNTH_DIR)/cells.txt \
+	  $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS) scripts/check_floorplan.tcl
