@@ -1,0 +1,21 @@
+# Scan shift mode of ldpc_dec
+
+# Create the shift clocks and their margins
+source constraints/ldpc_dec_clocks_shift.sdc
+source constraints/ldpc_dec_margins.sdc
+
+# Select the scan path of every register. scan_mode opens every clock gate
+# and bypasses the reset synchronizers, and scan_en selects the chains.
+set_case_analysis 1 [get_ports {scan_mode scan_en}]
+
+# Set drivers and loads before the port budgets
+source constraints/ldpc_dec_boundary.sdc
+
+# Constrain the ports
+source /opt/signoff/sdc.tcl
+source constraints/ldpc_dec_shift_ports.sdc
+source constraints/ldpc_dec_tap.sdc
+source constraints/ldpc_dec_scan.sdc
+
+# Bound the asynchronous inputs
+source constraints/ldpc_dec_resets.sdc
