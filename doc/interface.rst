@@ -192,26 +192,26 @@ an access to a status register answers SLVERR (read data 0).
      - ``LIMIT``
      - RW
      - 40
-     - [5:0] iteration limit, 0 to 40; a write above 40 stores 40
+     - [5:0] iteration limit, 0 to 40; a write whose bits 5 to 0 exceed 40 stores 40, and bits 31 to 6 are ignored
    * - 0x014
      - ``BF_THRESHOLD``
      - RW
-     - 17
+     - 21
      - [5:0] BF threshold B
    * - 0x018
      - ``T1``
      - RW
-     - 10
+     - 30
      - [9:0] initial threshold T1, two's complement
    * - 0x01C
      - ``T2``
      - RW
-     - 4
+     - 10
      - [9:0] initial threshold T2
    * - 0x020
      - ``T3``
      - RW
-     - -6
+     - -30
      - [9:0] initial threshold T3
    * - 0x024
      - ``LEVEL1``
