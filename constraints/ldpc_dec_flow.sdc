@@ -48,9 +48,3 @@ foreach functional_clock {clk s_axi_aclk} {
 source constraints/ldpc_dec_resets.sdc
 source constraints/ldpc_dec_tck_crossings.sdc
 
-# Bound the BIST status into the first stage of its synchronizer, like the
-# other TCK crossings
-set_max_delay -ignore_clock_latency [get_property [get_clocks clk] period] \
-  -from [get_clocks clk] -to [get_cells {*u_sync_bist_status.first_stage*}]
-# Drop the hold check of the BIST status crossing, which has no fixed phase
-set_false_path -hold -from [get_clocks clk] -to [get_cells {*u_sync_bist_status.first_stage*}]
