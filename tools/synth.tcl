@@ -25,8 +25,9 @@ set_design_rules -same_polarity
 read_rtl -top $top -include $::env(RTL_DIR) {*}[split $::env(RTL_DEFINES)] {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SDC_READ_DIR) $::env(SDC_FILE)
 
+# Keep the inner stages, which guide the equivalence check
 puts "synth: building $top with $::env(SYNTH_THREADS) threads"
-synthesize
+synthesize -stages $out_dir/stages
 
 report_results
 report_results > $out_dir/results.txt
