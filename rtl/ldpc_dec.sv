@@ -96,6 +96,8 @@ module ldpc_dec (
   // status
   logic [4:0] input_frames;
   logic [4:0] output_frames;
+  logic [4:0] input_frames_status;
+  logic [4:0] output_frames_status;
   logic frame_accepted;
 
   // memory BIST
@@ -292,6 +294,10 @@ module ldpc_dec (
     .bist_fail(bist_fail[13:12])
   );
 
+  // frames left in the buffers are discarded once BIST has stopped the decoder
+  assign input_frames_status = halt ? 5'd0 : input_frames;
+  assign output_frames_status = halt ? 5'd0 : output_frames;
+
   ldpc_axi_regs u_axi_regs (
     .s_axi_aclk(s_axi_aclk),
     .axi_reset_n(rst_axi_n),
@@ -327,8 +333,8 @@ module ldpc_dec (
     .bist_done(bist_done),
     .bist_passed(bist_passed),
     .bist_fail(bist_fail),
-    .input_frames(input_frames),
-    .output_frames(output_frames),
+    .input_frames(input_frames_status),
+    .output_frames(output_frames_status),
     .frame_accepted(frame_accepted),
     .ob_commit(ob_commit),
     .ob_fail(ob_fail),

@@ -1,7 +1,7 @@
 // LDPC decoder package
 
 `ifndef LDPC_PAIRS
-`define LDPC_PAIRS 32
+`define LDPC_PAIRS 40
 `endif
 
 package ldpc_pkg;
