@@ -79,6 +79,13 @@ module ldpc_axi_regs (
   localparam logic [9:0] T3_RESET = 10'h3E2;
   localparam logic [55:0] LEVELS_RESET = {8'd184, 8'd179, 8'd175, 8'd171, 8'd166, 8'd161, 8'd151};
 
+  logic core_reset_stage;
+  logic status_reset_n;
+  logic accepted_stage;
+  logic commit_stage;
+  logic commit_fail_stage;
+  logic [7:0] commit_iterations_stage;
+  logic [7:0] commit_passes_stage;
   logic status_clk;
   logic [31:0] frames_in;
   logic [31:0] frames_out;
@@ -94,32 +101,61 @@ module ldpc_axi_regs (
   logic read_status;
   logic [31:0] read_value;
   logic [5:0] limit_written;
-  logic [2:0] level_index;
   logic [7:0] read_level;
+
+  // The status registers sit at the west end, far from the core reset
+  // synchronizer, so they take a registered copy of the synchronized reset
+  // and clear and release one clk cycle after the rest of the core domain.
+  // Reads answer SLVERR from the warning until the core release, and the
+  // first frame event comes many cycles after it, so this is not seen.
+  always_ff @(posedge clk) begin
+    core_reset_stage <= core_reset_n;
+  end
+
+  assign status_reset_n = scan_mode ? core_reset_n : core_reset_stage;
+
+  // Register the frame events beside the counters, so the clock gate
+  // enable comes straight from local registers. The counters follow the
+  // events one cycle later.
+  always_ff @(posedge clk or negedge status_reset_n) begin
+    if (!status_reset_n) begin
+      accepted_stage <= 1'b0;
+      commit_stage <= 1'b0;
+      commit_fail_stage <= 1'b0;
+      commit_iterations_stage <= '0;
+      commit_passes_stage <= '0;
+    end else begin
+      accepted_stage <= frame_accepted;
+      commit_stage <= ob_commit;
+      commit_fail_stage <= ob_fail;
+      commit_iterations_stage <= ob_iterations;
+      commit_passes_stage <= ob_passes;
+    end
+  end
 
   // status counters in the core domain
   ldpc_clock_gate u_clock_gate (
     .clk(clk),
-    .enable(frame_accepted || ob_commit),
+    .enable(accepted_stage || commit_stage),
     .scan_mode(scan_mode),
     .gated_clk(status_clk)
   );
 
-  always_ff @(posedge status_clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
+  always_ff @(posedge status_clk or negedge status_reset_n) begin
+    if (!status_reset_n) begin
       frames_in <= '0;
       frames_out <= '0;
       frames_failed <= '0;
       last_frame <= '0;
     end else begin
-      if (frame_accepted) begin
+      if (accepted_stage) begin
         frames_in <= frames_in + 32'd1;
       end
-      if (ob_commit) begin
+      if (commit_stage) begin
         frames_out <= frames_out + 32'd1;
-        last_frame <= {ob_fail, ob_passes, ob_iterations};
+        last_frame <= {commit_fail_stage, commit_passes_stage, commit_iterations_stage};
       end
-      if (ob_commit && ob_fail) begin
+      if (commit_stage && commit_fail_stage) begin
         frames_failed <= frames_failed + 32'd1;
       end
     end
@@ -134,7 +170,6 @@ module ldpc_axi_regs (
   assign write_valid_address = s_axi_awaddr[1:0] == 2'b00 && write_word <= MAX_PASS_CYCLES;
   assign write_writable = write_valid_address && write_word >= LIMIT && write_word <= LEVEL7;
   assign limit_written = s_axi_wdata[5:0] > LIMIT_MAX ? LIMIT_MAX : s_axi_wdata[5:0];
-  assign level_index = 3'(write_word - LEVEL1);
 
   // write channel
   always_ff @(posedge s_axi_aclk or negedge axi_reset_n) begin
@@ -163,7 +198,6 @@ module ldpc_axi_regs (
       cfg_t1 <= T1_RESET;
       cfg_t2 <= T2_RESET;
       cfg_t3 <= T3_RESET;
-      cfg_levels <= LEVELS_RESET;
     end else if (write_accept && write_writable) begin
       case (write_word)
         LIMIT: begin
@@ -200,12 +234,19 @@ module ldpc_axi_regs (
             cfg_t3[9:8] <= s_axi_wdata[9:8];
           end
         end
-        default: begin
-          if (s_axi_wstrb[0]) begin
-            cfg_levels[level_index*8 +: 8] <= s_axi_wdata[7:0];
-          end
-        end
+        default: ;
       endcase
+    end
+  end
+
+  // level registers
+  for (genvar level = 0; level < 7; level++) begin : g_level
+    always_ff @(posedge s_axi_aclk or negedge axi_reset_n) begin
+      if (!axi_reset_n) begin
+        cfg_levels[8*level +: 8] <= LEVELS_RESET[8*level +: 8];
+      end else if (write_accept && write_word == LEVEL1 + 10'(level) && s_axi_wstrb[0]) begin
+        cfg_levels[8*level +: 8] <= s_axi_wdata[7:0];
+      end
     end
   end
 
@@ -215,12 +256,15 @@ module ldpc_axi_regs (
   assign read_status = read_word == STATUS || read_word == BIST_RESULT || read_word >= FRAMES_IN;
 
   always_comb begin
-    read_level = '0;
-    for (int level = 0; level < 7; level++) begin
-      if (read_word == LEVEL1 + 10'(level)) begin
-        read_level = cfg_levels[8 * level +: 8];
-      end
-    end
+    case (read_word)
+      LEVEL1 + 10'd1: read_level = cfg_levels[15:8];
+      LEVEL1 + 10'd2: read_level = cfg_levels[23:16];
+      LEVEL1 + 10'd3: read_level = cfg_levels[31:24];
+      LEVEL1 + 10'd4: read_level = cfg_levels[39:32];
+      LEVEL1 + 10'd5: read_level = cfg_levels[47:40];
+      LEVEL1 + 10'd6: read_level = cfg_levels[55:48];
+      default: read_level = cfg_levels[7:0];
+    endcase
   end
 
   always_comb begin

@@ -42,6 +42,14 @@ module ldpc_bist (
 
   bist_state state;
   march_element element;
+  logic reset_stage;
+  logic local_reset_n;
+  logic test_enable;
+  logic [7:0] test_address;
+  logic test_port_a;
+  logic test_port_b;
+  logic test_write;
+  logic test_data_one;
   logic request_seen;
   logic start;
   logic [2:0] wait_count;
@@ -54,7 +62,19 @@ module ldpc_bist (
   assign start = request && !request_seen;
   assign descending = element == DOWN_ZERO_ONE || element == DOWN_ONE_ZERO;
   assign two_phase = element == UP_ZERO_ONE || element == UP_ONE_ZERO || descending;
-  assign sweep_done = descending ? bist_address == 8'd0 : bist_address == 8'd255;
+  assign sweep_done = descending ? test_address == 8'd0 : test_address == 8'd255;
+
+  // The controller sits at the west end, far from the core reset
+  // synchronizer, so it takes a registered copy of the synchronized reset
+  // and clears and releases one clk cycle after the rest of the core domain.
+  // This is safe because the AXI domain answers SLVERR for status from the
+  // warning until the release, and a reset of at least four cycles has
+  // cleared halt before the other units leave reset.
+  always_ff @(posedge clk) begin
+    reset_stage <= reset_n;
+  end
+
+  assign local_reset_n = scan_mode ? reset_n : reset_stage;
 
   // clock runs from the request to the end of the test
   ldpc_clock_gate u_clock_gate (
@@ -66,8 +86,8 @@ module ldpc_bist (
 
   // A request level that is already high when reset ends is not taken, so
   // that a TAP still holding BIST_RUN does not restart the test after rst_n.
-  always_ff @(posedge gated_clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge gated_clk or negedge local_reset_n) begin
+    if (!local_reset_n) begin
       request_seen <= 1'b1;
     end else begin
       request_seen <= request;
@@ -75,14 +95,14 @@ module ldpc_bist (
   end
 
   // sequence
-  always_ff @(posedge gated_clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge gated_clk or negedge local_reset_n) begin
+    if (!local_reset_n) begin
       state <= IDLE;
       element <= WRITE_ZERO;
       wait_count <= '0;
       write_phase <= 1'b0;
-      bist_enable <= 1'b0;
-      bist_address <= '0;
+      test_enable <= 1'b0;
+      test_address <= '0;
       done <= 1'b0;
       passed <= 1'b0;
     end else begin
@@ -101,10 +121,10 @@ module ldpc_bist (
         OPEN: begin
           // enables have been low for three cycles before and stay low for three after the switch
           if (wait_count == 3'd0) begin
-            if (bist_enable) begin
+            if (test_enable) begin
               state <= MARCH;
             end else begin
-              bist_enable <= 1'b1;
+              test_enable <= 1'b1;
               wait_count <= 3'd3;
             end
           end else begin
@@ -116,7 +136,7 @@ module ldpc_bist (
           if (!two_phase || write_phase) begin
             if (sweep_done) begin
               wait_count <= 3'd5;
-              bist_address <= '0;
+              test_address <= '0;
               case (element)
                 WRITE_ZERO: begin
                   element <= UP_ZERO_ONE;
@@ -126,11 +146,11 @@ module ldpc_bist (
                 end
                 UP_ONE_ZERO: begin
                   element <= DOWN_ZERO_ONE;
-                  bist_address <= 8'd255;
+                  test_address <= 8'd255;
                 end
                 DOWN_ZERO_ONE: begin
                   element <= DOWN_ONE_ZERO;
-                  bist_address <= 8'd255;
+                  test_address <= 8'd255;
                 end
                 DOWN_ONE_ZERO: begin
                   element <= READ_ZERO;
@@ -143,17 +163,17 @@ module ldpc_bist (
                 end
               endcase
             end else if (descending) begin
-              bist_address <= bist_address - 8'd1;
+              test_address <= test_address - 8'd1;
             end else begin
-              bist_address <= bist_address + 8'd1;
+              test_address <= test_address + 8'd1;
             end
           end
         end
         CLOSE: begin
           // let the last compares finish, then switch back with enables low either side
           if (wait_count == 3'd0) begin
-            if (bist_enable) begin
-              bist_enable <= 1'b0;
+            if (test_enable) begin
+              test_enable <= 1'b0;
               wait_count <= 3'd3;
             end else begin
               state <= FINISHED;
@@ -171,22 +191,56 @@ module ldpc_bist (
   end
 
   // port controls
-  assign halt = state != IDLE;
-  assign active = state == OPEN || state == MARCH || state == CLOSE;
-  assign bist_port_a = state == MARCH && element != READ_PORT_B;
-  assign bist_port_b = state == MARCH && element == READ_PORT_B;
-  assign bist_write = element != READ_ZERO && element != READ_PORT_B && (write_phase || element == WRITE_ZERO);
-  assign bist_read = !bist_write;
+  assign test_port_a = state == MARCH && element != READ_PORT_B;
+  assign test_port_b = state == MARCH && element == READ_PORT_B;
+  assign test_write = element != READ_ZERO && element != READ_PORT_B && (write_phase || element == WRITE_ZERO);
 
   // data written, or expected on a read
   always_comb begin
     case (element)
-      UP_ZERO_ONE: bist_data_one = write_phase;
-      UP_ONE_ZERO: bist_data_one = !write_phase;
-      DOWN_ZERO_ONE: bist_data_one = write_phase;
-      DOWN_ONE_ZERO: bist_data_one = !write_phase;
-      default: bist_data_one = 1'b0;
+      UP_ZERO_ONE: test_data_one = write_phase;
+      UP_ONE_ZERO: test_data_one = !write_phase;
+      DOWN_ZERO_ONE: test_data_one = write_phase;
+      DOWN_ONE_ZERO: test_data_one = !write_phase;
+      default: test_data_one = 1'b0;
     endcase
   end
+
+  // Halt comes from a register of its own with the timing of state != IDLE.
+  // It and the output stage run on the free-running clock, because the
+  // controller's gated clock arrives late and these nets cross the die.
+  always_ff @(posedge clk or negedge local_reset_n) begin
+    if (!local_reset_n) begin
+      halt <= 1'b0;
+    end else if (start) begin
+      halt <= 1'b1;
+    end
+  end
+
+  // Register the port controls once here and once more in each SRAM
+  // wrapper, so the macros see every control two cycles late and in step.
+  always_ff @(posedge clk or negedge local_reset_n) begin
+    if (!local_reset_n) begin
+      active <= 1'b0;
+      bist_enable <= 1'b0;
+      bist_port_a <= 1'b0;
+      bist_port_b <= 1'b0;
+      bist_write <= 1'b0;
+      bist_read <= 1'b0;
+      bist_address <= '0;
+      bist_data_one <= 1'b0;
+    end else begin
+      active <= state == OPEN || state == MARCH || state == CLOSE;
+      bist_enable <= test_enable;
+      bist_port_a <= test_port_a;
+      bist_port_b <= test_port_b;
+      bist_write <= test_write;
+      bist_read <= !test_write;
+      bist_address <= test_address;
+      bist_data_one <= test_data_one;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_n) halt == (state != IDLE));
 
 endmodule

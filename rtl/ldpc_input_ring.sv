@@ -44,6 +44,8 @@ module ldpc_input_ring (
   localparam logic [9:0] SLOT_WORDS = 10'd34;
   localparam logic [9:0] LAST_SLOT_BASE = 10'd714;
   localparam int DEPTH = 4;
+  localparam int SLICE_BITS = 16;
+  localparam int SLICES = 128 / SLICE_BITS;
 
   // pin flops
   logic [127:0] llr_data_pin;
@@ -75,6 +77,7 @@ module ldpc_input_ring (
   logic ready_next;
 
   // loader
+  logic bist_clock_enable;
   logic gated_clk;
   logic load_active;
   logic restore_mode;
@@ -90,8 +93,10 @@ module ldpc_input_ring (
   logic [1:0] output_stage_group;
   logic output_stage_restore;
   logic register_stage_valid;
-  logic [1:0] register_stage_group;
   logic register_stage_restore;
+  logic [SLICES-1:0] register_stage_valid_slice;
+  logic [SLICES-1:0][1:0] register_stage_group_slice;
+  logic [SLICES-1:0] register_stage_restore_slice;
   logic [2:0][127:0] group_data;
   logic [127:0] arriving_data;
   logic [DEPTH-1:0] fifo_valid;
@@ -207,10 +212,19 @@ module ldpc_input_ring (
 
   assign frame_count = stored;
 
+  // BIST part of the loader clock enable, registered beside the gate
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      bist_clock_enable <= 1'b0;
+    end else begin
+      bist_clock_enable <= bist_active;
+    end
+  end
+
   // loader clock
   ldpc_clock_gate u_clock_gate (
     .clk(clk),
-    .enable(load_active || src_start || bist_active),
+    .enable(load_active || src_start || bist_clock_enable),
     .scan_mode(scan_mode),
     .gated_clk(gated_clk)
   );
@@ -224,11 +238,12 @@ module ldpc_input_ring (
       .clk(clk),
       .register_clk(gated_clk),
       .reset_n(reset_n),
-      .write_enable(write_beat && !halt && write_word[9:8] == 2'(GROUP)),
+      .halt(halt),
+      .write_enable(write_beat && write_word[9:8] == 2'(GROUP)),
       .write_address(write_word[7:0]),
       .write_data(llr_data_pin[32 * LANES +: 32]),
       .write_mask(32'hFFFF_FFFF),
-      .read_enable(ring_read && !halt && ring_read_word[9:8] == 2'(GROUP)),
+      .read_enable(ring_read && ring_read_word[9:8] == 2'(GROUP)),
       .read_address(ring_read_word[7:0]),
       .read_data(group_data[GROUP][32 * LANES +: 32]),
       .bist_enable(bist_enable),
@@ -300,8 +315,10 @@ module ldpc_input_ring (
       output_stage_group <= '0;
       output_stage_restore <= 1'b0;
       register_stage_valid <= 1'b0;
-      register_stage_group <= '0;
       register_stage_restore <= 1'b0;
+      register_stage_valid_slice <= '0;
+      register_stage_group_slice <= '0;
+      register_stage_restore_slice <= '0;
     end else begin
       ring_read <= issue_next && !restore_now;
       ring_read_word <= read_word_now;
@@ -311,26 +328,35 @@ module ldpc_input_ring (
       output_stage_group <= ring_read_word[9:8];
       output_stage_restore <= rollback_read_address_valid;
       register_stage_valid <= output_stage_valid;
-      register_stage_group <= output_stage_group;
       register_stage_restore <= output_stage_restore;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        register_stage_valid_slice[slice] <= output_stage_valid;
+        register_stage_group_slice[slice] <= output_stage_group;
+        register_stage_restore_slice[slice] <= output_stage_restore;
+      end
     end
   end
 
-  // arriving beat
+  // The register stage is copied for every 16-bit slice of the beat, so
+  // each copy selects the source of only 64 prefetch flops and is placed
+  // beside them.
   always_comb begin
-    if (register_stage_restore) begin
-      arriving_data = rollback_read_data;
-    end else begin
-      case (register_stage_group)
-        2'd0: arriving_data = group_data[0];
-        2'd1: arriving_data = group_data[1];
-        default: arriving_data = group_data[2];
-      endcase
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (register_stage_restore_slice[slice]) begin
+        arriving_data[SLICE_BITS * slice +: SLICE_BITS] = rollback_read_data[SLICE_BITS * slice +: SLICE_BITS];
+      end else begin
+        case (register_stage_group_slice[slice])
+          2'd0: arriving_data[SLICE_BITS * slice +: SLICE_BITS] = group_data[0][SLICE_BITS * slice +: SLICE_BITS];
+          2'd1: arriving_data[SLICE_BITS * slice +: SLICE_BITS] = group_data[1][SLICE_BITS * slice +: SLICE_BITS];
+          default: arriving_data[SLICE_BITS * slice +: SLICE_BITS] = group_data[2][SLICE_BITS * slice +: SLICE_BITS];
+        endcase
+      end
     end
   end
 
   // A loaded beat goes into the rollback buffer as it arrives from the ring.
-  assign rollback_write = register_stage_valid && !register_stage_restore && !halt;
+  // Halt stops the write at the macro, inside the SRAM wrapper.
+  assign rollback_write = register_stage_valid && !register_stage_restore;
   assign rollback_read = rollback_read_address_valid;
   assign rollback_address = rollback_read_address_valid ? rollback_read_address : saved;
   assign rollback_write_data = arriving_data;
@@ -357,7 +383,11 @@ module ldpc_input_ring (
       end
       if (register_stage_valid && fifo_count - {2'd0, pop} == 3'(entry)) begin
         fifo_valid_next[entry] = 1'b1;
-        fifo_data_next[entry] = arriving_data;
+      end
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (register_stage_valid_slice[slice] && fifo_count - {2'd0, pop} == 3'(entry)) begin
+          fifo_data_next[entry][SLICE_BITS * slice +: SLICE_BITS] = arriving_data[SLICE_BITS * slice +: SLICE_BITS];
+        end
       end
     end
   end

@@ -42,6 +42,7 @@ module ldpc_output_buffer #(
   localparam logic [5:0] LAST_BEAT = 6'd33;
   localparam int DEPTH = 5;
 
+  logic bist_clock_enable;
   logic gated_clk;
   logic funnel_busy;
   logic [1:0] write_enable;
@@ -88,10 +89,19 @@ module ldpc_output_buffer #(
   logic pop;
   logic issue_next;
 
+  // BIST part of the clock enable, registered beside the gate
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      bist_clock_enable <= 1'b0;
+    end else begin
+      bist_clock_enable <= bist_active;
+    end
+  end
+
   // clock for the funnel and the read registers
   ldpc_clock_gate u_clock_gate (
     .clk(clk),
-    .enable(hd_valid || funnel_busy || output_stage_valid || bist_active),
+    .enable(hd_valid || funnel_busy || output_stage_valid || bist_clock_enable),
     .scan_mode(scan_mode),
     .gated_clk(gated_clk)
   );
@@ -123,11 +133,12 @@ module ldpc_output_buffer #(
     .clk(clk),
     .register_clk(gated_clk),
     .reset_n(reset_n),
-    .write_enable(write_enable[0] && !halt),
+    .halt(halt),
+    .write_enable(write_enable[0]),
     .write_address(write_address[0]),
     .write_data(write_data[0]),
     .write_mask(write_mask[0]),
-    .read_enable(read_issue && !read_bank && !halt),
+    .read_enable(read_issue && !read_bank),
     .read_address(read_address),
     .read_data(read_data[0]),
     .bist_enable(bist_enable),
@@ -144,11 +155,12 @@ module ldpc_output_buffer #(
     .clk(clk),
     .register_clk(gated_clk),
     .reset_n(reset_n),
-    .write_enable(write_enable[1] && !halt),
+    .halt(halt),
+    .write_enable(write_enable[1]),
     .write_address(write_address[1]),
     .write_data(write_data[1]),
     .write_mask(write_mask[1]),
-    .read_enable(read_issue && read_bank && !halt),
+    .read_enable(read_issue && read_bank),
     .read_address(read_address),
     .read_data(read_data[1]),
     .bist_enable(bist_enable),

@@ -23,20 +23,22 @@ module ldpc_rollback (
 );
 
   logic gated_clk;
-  logic read_output;
+  logic clock_enable;
 
-  // the read register loads in the cycle after a read
+  // The read registers load in the cycle after a read, and every cycle of
+  // BIST. The gate enable is a register of its own beside the gate, and its
+  // BIST part follows the port controls at the macros.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      read_output <= 1'b0;
+      clock_enable <= 1'b0;
     end else begin
-      read_output <= read && !halt;
+      clock_enable <= (read && !halt) || bist_active;
     end
   end
 
   ldpc_clock_gate u_clock_gate (
     .clk(clk),
-    .enable(read_output || bist_active),
+    .enable(clock_enable),
     .scan_mode(scan_mode),
     .gated_clk(gated_clk)
   );
@@ -47,7 +49,8 @@ module ldpc_rollback (
       .clk(clk),
       .register_clk(gated_clk),
       .reset_n(reset_n),
-      .enable((write || read) && !halt),
+      .halt(halt),
+      .enable(write || read),
       .write(write),
       .address(address),
       .write_data(write_data[64 * half +: 64]),
