@@ -19,12 +19,19 @@ RTL_FILES = $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(wildcard $(RTL_DIR)/*
 SYNTH_DIR = $(BUILD_DIR)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 
-# Stage inputs. Layout scripts exclude the reports and the picture.
-LAYOUT_FILES = $(filter-out flow/report_placed.tcl flow/picture.tcl,$(wildcard flow/*.tcl)) \
+# Stage inputs. Layout scripts exclude the reports and the picture, and the
+# stages after placement have stamps of their own.
+CTS_FILES = flow/route.mk flow/corner_rc.tcl $(wildcard flow/clock_*.tcl)
+ROUTE_FILES = $(wildcard flow/route_*.tcl)
+FINAL_FILES = $(wildcard flow/final_*.tcl)
+LAYOUT_FILES = $(filter-out flow/report_placed.tcl flow/picture.tcl $(CTS_FILES) $(ROUTE_FILES) $(FINAL_FILES), \
+                 $(wildcard flow/*.tcl)) \
                $(FLOW_CONFIG) flow/pin_order.cfg $(RTL_PACKAGES)
 REPORT_FILES = flow/report_placed.tcl flow/fastroute.tcl
 
-.PHONY: all synth floorplan place flow check-floorplan picture clean FORCE
+.PHONY: all synth floorplan place flow check-floorplan picture clean FORCE \
+        equiv equiv-synth equiv-placed placed-reports early check-placed-slack ci \
+        cts route final gds final-files check-clocks
 all: flow
 
 # Content stamps. A stamp is rewritten, and its stage redone, only when the
@@ -34,16 +41,21 @@ STAMP_DIR = $(BUILD_DIR)/stamps
 STAMP_INPUTS_synth = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(FLOW_CONFIG)
 STAMP_INPUTS_layout = $(SYNTH_NETLIST) $(SDC_FILES) $(LAYOUT_FILES)
 STAMP_INPUTS_reports = $(REPORT_FILES)
+STAMP_INPUTS_cts = $(CTS_FILES)
+STAMP_INPUTS_route = $(ROUTE_FILES)
+STAMP_INPUTS_final = $(FINAL_FILES)
 
 $(STAMP_DIR)/%.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(STAMP_INPUTS_$*) > $@.new
+	@sha256sum $(or $(STAMP_INPUTS_$*),/dev/null) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $* inputs changed"; fi
 
 $(STAMP_DIR)/synth.sha256: $(CODE_PACKAGE)
 $(STAMP_DIR)/layout.sha256: $(SYNTH_NETLIST)
 
 FORCE:
+
+.SECONDARY: $(STAMP_DIR)/cts.sha256 $(STAMP_DIR)/route.sha256 $(STAMP_DIR)/final.sha256
 
 $(BUILD_DIR)/rtl/ldpc_code_pkg.sv: model/ldpc_code.py
 	mkdir -p $(@D)
@@ -58,12 +70,54 @@ floorplan: pnr-floorplan
 
 place: pnr-place
 
+# Clock tree, routing, fill and the final database with its GDS. Each stage
+# is redone from the first whose hooks changed.
+cts: pnr-place $(PNR_RESULTS)/cleared-cts
+	$(PNR_MAKE) cts
+
+route: cts $(PNR_RESULTS)/cleared-route
+	$(PNR_MAKE) route
+
+final: route $(PNR_RESULTS)/cleared-final
+	$(PNR_MAKE) finish
+
+gds: final
+
+# Final DEF, GDS and netlist where the sign-off configuration reads them
+FINAL_DIR = $(BUILD_DIR)/final
+final-files: final
+	mkdir -p $(FINAL_DIR)
+	cp $(PNR_RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN).def
+	cp $(PNR_RESULTS)/6_final.gds $(FINAL_DIR)/$(DESIGN).gds
+	cp $(PNR_RESULTS)/6_final.v $(FINAL_DIR)/$(DESIGN).v
+	cp $(PNR_RESULTS)/6_final.sdc $(FINAL_DIR)/$(DESIGN).sdc
+
 picture: doc/layout_placed.png
 
 # Runs as far as the layout goes today: placement, its reports and checks
 flow: place
 	$(MAKE) $(PLACED_REPORTS)/placed.def
 	$(MAKE) check-floorplan
+
+placed-reports: place
+	$(MAKE) $(PLACED_REPORTS)/placed.def
+
+# Equivalence of the synthesized and the placed netlist with the RTL
+equiv: equiv-synth equiv-placed
+
+# Constraints and taps of the placed design, scan ports included
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+early: placed-reports
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_REPORTS)/placed.def --out build/signoff/early
+
+# Negative placed setup slack fails unless signoff/pending lists its figure
+check-placed-slack: placed-reports
+	python3 scripts/check_placed_slack.py --report $(PLACED_REPORTS)/placed_slack.rpt \
+	  --pending signoff/pending --key $(DESIGN)-placed:setup
+
+# Continuous integration: every check, in order, with times
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD_DIR)

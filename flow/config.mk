@@ -57,3 +57,6 @@ export OR_SEED = 1
 
 # Repair setup after the design rules
 export POST_RESIZE_TCL = $(FLOW_DIR)/repair_place.tcl
+
+# Clock tree, routing and finishing
+include $(FLOW_DIR)/route.mk

@@ -265,3 +265,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $report
 utl::info FLW 945 "scan: $flop_count flops on $chain_count chains, $lockups lockup latches"
+
+# Connect the supplies of the new lockup latches and their tie cells
+global_connect

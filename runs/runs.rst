@@ -3,10 +3,18 @@ Runs
 
 Each row is one run of the layout flow. Slacks are at the slow corner with
 ideal clocks, and overflow is that of the global route of the placed design.
+Routed runs give sign-off's worst setup slack and total of the functional
+mode at the slow corner, the worst hold over all modes and corners, the
+overflow of the flow's global route against its adjusted capacity, and the
+router's violations.
 
 ===========  ==========  ===========  ========  ==========  ======  ==========  =========  =================  ======
 run          date        stage        WNS (ns)  TNS (ns)    hold    overflow    DRC        area (um2)         commit
 ===========  ==========  ===========  ========  ==========  ======  ==========  =========  =================  ======
 placement-1  2026-12-21  placement    -0.898    -4.4        not     4,698       not        3,092,176
                                                             run                 routed
+route-1      2026-12-21  GDS          -4.177    -19.4       -1.034  8,374       0          3,354,515
+route-2      2026-12-21  GDS          -4.338    -38.8       -1.156  10,335      0          3,363,926
+route-3      2026-12-21  GDS          -4.380    -5.7        -1.146  19,062      0          3,388,695
+route-4      2026-12-21  GDS          -4.213    -4.4        -0.878  16,555      0          3,383,355
 ===========  ==========  ===========  ========  ==========  ======  ==========  =========  =================  ======

@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+DESIGN=ldpc_dec
+SIGNOFF_JOBS=${SIGNOFF_JOBS:-8}
+LOG_DIR=build/ci
+mkdir -p "$LOG_DIR"
+summary=()
+failed=0
+ci_start=$SECONDS
+
+# Run one step, log it, and note its verdict and time
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "ci: [$name] $*"
+  if "$@" 2>&1 | tee "$LOG_DIR/$name.log"; then
+    local verdict=pass
+  else
+    local verdict=FAIL
+    failed=1
+  fi
+  local elapsed=$((SECONDS - start))
+  echo "ci: [$name] $verdict in ${elapsed} s"
+  summary+=("$(printf '%-12s %-5s %6d s' "$name" "$verdict" "$elapsed")")
+}
+
+# Regenerate the code package and the vectors, which must match the committed ones
+regenerate() {
+  python3 model/ldpc_code.py --sv || return 1
+  python3 model/gen_vectors.py || return 1
+  local changed
+  changed=$(git status --porcelain -- tests/cases rtl/ldpc_code_pkg.sv)
+  if [ -n "$changed" ]; then
+    echo "generated: FAIL, files differ from the committed ones:"
+    echo "$changed"
+    git --no-pager diff --stat -- tests/cases rtl/ldpc_code_pkg.sv
+    return 1
+  fi
+  echo "generated: PASS, code package and vectors as committed"
+}
+
+step model python3 model/test_model.py
+step generated regenerate
+step function signoff run signoff/$DESIGN.toml --only lock,design,bench,mutants \
+  --out build/signoff/function -j "$SIGNOFF_JOBS"
+step flow make --no-print-directory flow
+step supply make --no-print-directory check-supply
+step early make --no-print-directory early
+step slack make --no-print-directory check-placed-slack
+step equiv make --no-print-directory equiv
+
+echo "ci: summary"
+printf '  %s\n' "${summary[@]}"
+echo "ci: total $((SECONDS - ci_start)) s"
+if [ "$failed" -ne 0 ]; then
+  echo "ci: FAILED"
+  exit 1
+fi
+echo "ci: PASSED"
