@@ -24,6 +24,11 @@ port                dir    width   function
 ``jtag_trst_n``     in     1       TAP reset, asynchronous, active low
 ==================  =====  ======  ================================================
 
+The chip must deliver ``s_axi_aclk`` within 0.3 ns of ``clk`` at the pins,
+early or late. The block's constraints add that skew to the setup and hold
+uncertainty between the two clocks, in both directions, so register
+crossings between them stay correct anywhere within it.
+
 LLR input (south edge, ``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
