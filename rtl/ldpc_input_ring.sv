@@ -43,7 +43,7 @@ module ldpc_input_ring (
   localparam logic [5:0] LAST_BEAT = 6'd33;
   localparam logic [9:0] SLOT_WORDS = 10'd34;
   localparam logic [9:0] LAST_SLOT_BASE = 10'd714;
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 5;
   localparam int SLICE_BITS = 16;
   localparam int SLICES = 128 / SLICE_BITS;
 
@@ -94,11 +94,14 @@ module ldpc_input_ring (
   logic output_stage_restore;
   logic register_stage_valid;
   logic register_stage_restore;
-  logic [SLICES-1:0] register_stage_valid_slice;
   logic [SLICES-1:0][1:0] register_stage_group_slice;
   logic [SLICES-1:0] register_stage_restore_slice;
   logic [2:0][127:0] group_data;
-  logic [127:0] arriving_data;
+  logic [127:0] selected_data;
+  logic select_stage_valid;
+  logic select_stage_restore;
+  logic [SLICES-1:0] select_stage_valid_slice;
+  logic [127:0] select_stage_data;
   logic [DEPTH-1:0] fifo_valid;
   logic [DEPTH-1:0] fifo_valid_next;
   logic [DEPTH-1:0][127:0] fifo_data;
@@ -229,10 +232,46 @@ module ldpc_input_ring (
     .gated_clk(gated_clk)
   );
 
+  // Stage the BIST bus once for each strip. The BIST controller sits at the
+  // west end and the east strip is over 4 mm away, so the bus takes one more
+  // cycle there and in the west strip alike. Each wrapper compares against
+  // its own staged copy, so the extra cycle needs no other change.
+  for (genvar strip = 0; strip < 2; strip++) begin : g_strip
+    logic enable;
+    logic port_a;
+    logic port_b;
+    logic write;
+    logic read;
+    logic [7:0] address;
+    logic data_one;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        enable <= 1'b0;
+        port_a <= 1'b0;
+        port_b <= 1'b0;
+        write <= 1'b0;
+        read <= 1'b0;
+        address <= '0;
+        data_one <= 1'b0;
+      end else begin
+        enable <= bist_enable;
+        port_a <= bist_port_a;
+        port_b <= bist_port_b;
+        write <= bist_write;
+        read <= bist_read;
+        address <= bist_address;
+        data_one <= bist_data_one;
+      end
+    end
+  end
+
   // Three groups of four banks; port A writes, port B reads for the loader.
+  // Banks with lanes 0 to 15 stand in the west strip, the others in the east.
   for (genvar bank = 0; bank < 12; bank++) begin : g_bank
     localparam int GROUP = bank / 4;
     localparam int LANES = bank % 4;
+    localparam int STRIP = LANES / 2;
 
     ldpc_sram_2p u_sram (
       .clk(clk),
@@ -246,13 +285,13 @@ module ldpc_input_ring (
       .read_enable(ring_read && ring_read_word[9:8] == 2'(GROUP)),
       .read_address(ring_read_word[7:0]),
       .read_data(group_data[GROUP][32 * LANES +: 32]),
-      .bist_enable(bist_enable),
-      .bist_port_a(bist_port_a),
-      .bist_port_b(bist_port_b),
-      .bist_write(bist_write),
-      .bist_read(bist_read),
-      .bist_address(bist_address),
-      .bist_data_one(bist_data_one),
+      .bist_enable(g_strip[STRIP].enable),
+      .bist_port_a(g_strip[STRIP].port_a),
+      .bist_port_b(g_strip[STRIP].port_b),
+      .bist_write(g_strip[STRIP].write),
+      .bist_read(g_strip[STRIP].read),
+      .bist_address(g_strip[STRIP].address),
+      .bist_data_one(g_strip[STRIP].data_one),
       .bist_fail(bist_fail[bank])
     );
   end
@@ -267,7 +306,7 @@ module ldpc_input_ring (
     end
   end
 
-  assign occupancy = fifo_count + {2'd0, ring_read || rollback_read_address_valid} + {2'd0, output_stage_valid} + {2'd0, register_stage_valid};
+  assign occupancy = fifo_count + {2'd0, ring_read || rollback_read_address_valid} + {2'd0, output_stage_valid} + {2'd0, register_stage_valid} + {2'd0, select_stage_valid};
 
   // The first read goes out in the cycle of the request.
   assign restore_now = src_start ? src_restore : restore_mode;
@@ -304,7 +343,7 @@ module ldpc_input_ring (
     end
   end
 
-  // read issue, then macro output, then read register
+  // read issue, then macro output, then read register, then select stage
   always_ff @(posedge gated_clk or negedge reset_n) begin
     if (!reset_n) begin
       ring_read <= 1'b0;
@@ -316,9 +355,11 @@ module ldpc_input_ring (
       output_stage_restore <= 1'b0;
       register_stage_valid <= 1'b0;
       register_stage_restore <= 1'b0;
-      register_stage_valid_slice <= '0;
       register_stage_group_slice <= '0;
       register_stage_restore_slice <= '0;
+      select_stage_valid <= 1'b0;
+      select_stage_restore <= 1'b0;
+      select_stage_valid_slice <= '0;
     end else begin
       ring_read <= issue_next && !restore_now;
       ring_read_word <= read_word_now;
@@ -330,36 +371,47 @@ module ldpc_input_ring (
       register_stage_valid <= output_stage_valid;
       register_stage_restore <= output_stage_restore;
       for (int slice = 0; slice < SLICES; slice++) begin
-        register_stage_valid_slice[slice] <= output_stage_valid;
         register_stage_group_slice[slice] <= output_stage_group;
         register_stage_restore_slice[slice] <= output_stage_restore;
+      end
+      select_stage_valid <= register_stage_valid;
+      select_stage_restore <= register_stage_restore;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        select_stage_valid_slice[slice] <= register_stage_valid;
       end
     end
   end
 
   // The register stage is copied for every 16-bit slice of the beat, so
-  // each copy selects the source of only 64 prefetch flops and is placed
+  // each copy selects the source of only 16 stage flops and is placed
   // beside them.
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
       if (register_stage_restore_slice[slice]) begin
-        arriving_data[SLICE_BITS * slice +: SLICE_BITS] = rollback_read_data[SLICE_BITS * slice +: SLICE_BITS];
+        selected_data[SLICE_BITS * slice +: SLICE_BITS] = rollback_read_data[SLICE_BITS * slice +: SLICE_BITS];
       end else begin
         case (register_stage_group_slice[slice])
-          2'd0: arriving_data[SLICE_BITS * slice +: SLICE_BITS] = group_data[0][SLICE_BITS * slice +: SLICE_BITS];
-          2'd1: arriving_data[SLICE_BITS * slice +: SLICE_BITS] = group_data[1][SLICE_BITS * slice +: SLICE_BITS];
-          default: arriving_data[SLICE_BITS * slice +: SLICE_BITS] = group_data[2][SLICE_BITS * slice +: SLICE_BITS];
+          2'd0: selected_data[SLICE_BITS * slice +: SLICE_BITS] = group_data[0][SLICE_BITS * slice +: SLICE_BITS];
+          2'd1: selected_data[SLICE_BITS * slice +: SLICE_BITS] = group_data[1][SLICE_BITS * slice +: SLICE_BITS];
+          default: selected_data[SLICE_BITS * slice +: SLICE_BITS] = group_data[2][SLICE_BITS * slice +: SLICE_BITS];
         endcase
       end
     end
   end
 
-  // A loaded beat goes into the rollback buffer as it arrives from the ring.
+  // Register the selected beat once more before it goes on to the prefetch
+  // buffer and the rollback buffer in the middle of the die, because the
+  // read registers of a strip are too far from both for one cycle.
+  always_ff @(posedge gated_clk) begin
+    select_stage_data <= selected_data;
+  end
+
+  // A loaded beat goes into the rollback buffer as it leaves the select stage.
   // Halt stops the write at the macro, inside the SRAM wrapper.
-  assign rollback_write = register_stage_valid && !register_stage_restore;
+  assign rollback_write = select_stage_valid && !select_stage_restore;
   assign rollback_read = rollback_read_address_valid;
   assign rollback_address = rollback_read_address_valid ? rollback_read_address : saved;
-  assign rollback_write_data = arriving_data;
+  assign rollback_write_data = select_stage_data;
 
   always_ff @(posedge gated_clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -381,12 +433,12 @@ module ldpc_input_ring (
         fifo_valid_next[entry] = fifo_valid[entry] && !pop;
         fifo_data_next[entry] = fifo_data[entry];
       end
-      if (register_stage_valid && fifo_count - {2'd0, pop} == 3'(entry)) begin
+      if (select_stage_valid && fifo_count - {2'd0, pop} == 3'(entry)) begin
         fifo_valid_next[entry] = 1'b1;
       end
       for (int slice = 0; slice < SLICES; slice++) begin
-        if (register_stage_valid_slice[slice] && fifo_count - {2'd0, pop} == 3'(entry)) begin
-          fifo_data_next[entry][SLICE_BITS * slice +: SLICE_BITS] = arriving_data[SLICE_BITS * slice +: SLICE_BITS];
+        if (select_stage_valid_slice[slice] && fifo_count - {2'd0, pop} == 3'(entry)) begin
+          fifo_data_next[entry][SLICE_BITS * slice +: SLICE_BITS] = select_stage_data[SLICE_BITS * slice +: SLICE_BITS];
         end
       end
     end
