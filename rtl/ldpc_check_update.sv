@@ -30,8 +30,6 @@ module ldpc_check_update
   end
 
   // merge the zones
-  assign unsatisfied = ^zone_parity;
-
   always_comb begin
     weight_next = '0;
     for (int zone = 0; zone < ZONE_COUNT; zone++) begin
@@ -41,8 +39,12 @@ module ldpc_check_update
 
   always_ff @(posedge clk) begin
     weight <= weight_next;
-    parity <= unsatisfied;
+    parity <= ^zone_parity;
   end
+
+  // The sequencer takes the registered parity, so the frame decision sits one
+  // cycle after the merge, away from the zone-sum wires.
+  assign unsatisfied = parity;
 
   // quantize against the levels
   always_comb begin

@@ -118,10 +118,10 @@ module ldpc_sequencer
   assign load_done = state == STATE_LOAD && load_shift && load_last_block;
   assign reserve_now = (state == STATE_LOAD || state == STATE_WAIT_SLOT) && !reserved && ob_slot_free;
 
-  // syndrome of the window in its merge cycle
+  // syndrome of the window in its compare cycle
   assign window_unsatisfied = |unsatisfied;
-  assign decide = state == STATE_DECODE && merge_valid && merge_last && !pass_variable;
-  assign syndrome_clear = !(window_unsatisfied || (!merge_first && syndrome));
+  assign decide = state == STATE_DECODE && compare_valid && compare_last && !pass_variable;
+  assign syndrome_clear = !(window_unsatisfied || (!compare_first && syndrome));
   assign finish = decide && (syndrome_clear || iterations >= COUNT_WIDTH'(limit));
   assign restore = decide && !finish && iterations == COUNT_WIDTH'(BF_ITERATIONS) && !restored;
 
@@ -321,8 +321,8 @@ module ldpc_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       syndrome <= 1'b0;
-    end else if (merge_valid && !pass_variable) begin
-      syndrome <= window_unsatisfied || (!merge_first && syndrome);
+    end else if (compare_valid && !pass_variable) begin
+      syndrome <= window_unsatisfied || (!compare_first && syndrome);
     end
   end
 

@@ -3,10 +3,22 @@
 include = "signoff/ldpc_dec.limits.toml"
 design = "design.json"
 
+# s_axi_aclk is the synchronous divide-by-two of clk, delivered with aligned
+# rising edges, and the constraints time the two together
+related_clocks = [["clk", "s_axi_aclk"]]
+
+# The build folder; a trial layout elsewhere is judged with -D build=FOLDER
+[vars]
+build = "build/ldpc_dec"
+
 [files]
-synth = "build/ldpc_dec/synth/ldpc_dec.v"
-def = "build/ldpc_dec/final/ldpc_dec.def"
-gds = "build/ldpc_dec/final/ldpc_dec.gds"
+synth = "$build/synth/ldpc_dec.v"
+def = "$build/final/ldpc_dec.def"
+gds = "$build/final/ldpc_dec.gds"
+
+# Leave out the deck's extra rules, as at a release of over 10,000 cells
+[decks]
+extra_rules = false
 
 # Modes, the functional one first
 [[mode]]
@@ -36,11 +48,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added in the layout flow, which connects scan_in and scan_out"
 
-# Lockup latches between chain segments on different clocks, once chains are stitched
-# [[allow]]
-# what = "latch"
-# names = ["*lockup*"]
-# reason = "sg13g2_dllrq_1 lockup latches join chain segments on different clocks"
+# Lockup latches between chain segments on different clocks
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "sg13g2_dllrq_1 lockup latches join chain segments on different clocks, as scan stitching places them"
+
+# Register bits that the specification leaves unused
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "no register has a field above bit 9, so data bits 31 to 10 and the upper two byte strobes are ignored on write, as the interface says"
 
 # Resets
 [[crossing]]
@@ -51,9 +69,9 @@ reason = "asserted asynchronously from outside and released through ldpc_reset_s
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "s_axi_aresetn"]
+from = ["rst_n"]
 modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, so the raw resets reach every register; the tester holds them inactive while shifting"
+reason = "scan_mode bypasses the reset synchronizers and puts rst_n on every register's reset, s_axi_aresetn then reaching nothing; the tester holds rst_n inactive while shifting"
 
 [[crossing]]
 scheme = "other"
@@ -68,13 +86,8 @@ reason = "BIST request from the TAP into the core clock through ldpc_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bist.bist_done"]
-reason = "BIST done from the core clock into the TAP through ldpc_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_bist.bist_result"]
-reason = "held from before done rises; the TAP captures it only after the synchronized done"
+from = ["u_bist.done", "u_bist.passed", "u_input_ring.g_bank[*].u_sram.u_compare.fail", "u_output_buffer.u_bank_even.u_compare.fail", "u_output_buffer.u_bank_odd.u_compare.fail", "u_rollback.g_half[*].u_sram.u_compare.fail"]
+reason = "BIST done, passed and the sixteen fail flags into the TAP, each bit through its own ldpc_sync stage; the flags are final before done rises and stay until rst_n"
 
 # Power of the sustained workload, fed at five points per rail on TopMetal2
 # at 10, 30, 50, 70 and 90% of the die width and at mid-height. The points are
