@@ -19,3 +19,8 @@ source constraints/ldpc_dec_scan.sdc
 
 # Bound the asynchronous inputs
 source constraints/ldpc_dec_resets.sdc
+
+# Bound the functional D paths of the TCK crossings as in function. scan_en
+# selects SCD on every scan flop while shifting, so these paths are unused,
+# but the timer still checks their hold against the aligned shift clocks.
+source constraints/ldpc_dec_tck_crossings.sdc

@@ -3,6 +3,17 @@
 # Time the tree and its repair with the corners' wire values
 source $::env(FLOW_DIR)/corner_rc.tcl
 
+# Drop the placement regions, whose members have their places by now. The
+# router adds repair buffers to the group of the cell they were made from,
+# and every later detailed placement would pull them into its region.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # Clock the SRAMs CLOCK_MACRO_LEAD ahead of the registers. The SRAM read
 # (about 5.4 ns from clock to output) is the longest path out of a register,
 # and the data and mask hold of the two-port SRAM is over 1 ns at the slow
@@ -10,7 +21,6 @@ source $::env(FLOW_DIR)/corner_rc.tcl
 # have several nanoseconds to spare. The tree builder turns a latency set on
 # a clock pin into skew and then removes the setting.
 set lead $::env(CLOCK_MACRO_LEAD)
-set block [ord::get_db_block]
 set macro_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -28,6 +38,35 @@ if {$macro_pins eq {}} {
 }
 set_clock_latency [expr {-$lead}] [get_pins $macro_pins]
 utl::info FLW 982 [format "clock prepare: %d SRAM clock pins asked %.2f ns early" [llength $macro_pins] $lead]
+
+# Clock the registers behind small clock gates CLOCK_GATE_LEAD early. Left
+# alone, the tree builder hung such a gate at the level of the registers
+# and built a tree of its own below it, which clocked the BIST controller's
+# 22 registers 0.6 ns after the register mean. Asked for a latency, it
+# balances them against the rest of the tree instead, and the lead stays
+# small because they begin and end scan chains, at the ports.
+set gate_lead $::env(CLOCK_GATE_LEAD)
+set gated_pins {}
+foreach inst [$block getInsts] {
+  if {![string match *lgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pins {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    set sink [$iterm getInst]
+    if {[$sink findITerm SCD] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend pins "[$sink getName]/CLK"
+    }
+  }
+  if {$pins ne {} && [llength $pins] <= $::env(CLOCK_GATE_SMALL)} {
+    lappend gated_pins {*}$pins
+    utl::info FLW 984 [format "clock prepare: %d registers behind %s asked %.2f ns early" \
+      [llength $pins] [$inst getName] $gate_lead]
+  }
+}
+if {$gated_pins ne {}} {
+  set_clock_latency [expr {-$gate_lead}] [get_pins $gated_pins]
+}
 
 # Delay the AXI clock at its root. The chip delivers s_axi_aclk with its
 # rising edges on alternate clk edges, and AXI and core registers exchange

@@ -55,8 +55,11 @@ export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 0
 export OR_SEED = 1
 
-# Repair setup after the design rules
+# Repair setup after the design rules. Sign-off extracts the slow corner
+# with 12 % more capacitance than the flow's rules, so every repair keeps
+# 15 % of the capacitance limits in hand.
 export POST_RESIZE_TCL = $(FLOW_DIR)/repair_place.tcl
+export CAP_MARGIN = 15
 
 # Clock tree, routing and finishing
 include $(FLOW_DIR)/route.mk

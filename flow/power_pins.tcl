@@ -44,8 +44,11 @@ foreach net_name {VDD VSS} {
   $bterm setIoType INOUT
   $bterm setSpecial
 
+  # Keep the pin edges on the 5 nm drawing grid
+  set grid [expr {round(0.005 * $dbu)}]
   foreach fraction $pin_fractions {
     set center [expr {[$core xMin] + round($fraction * [$core dx])}]
+    set center [expr {round(double($center) / $grid) * $grid}]
     set half [expr {round($pin_length * $dbu / 2)}]
     set pin [odb::dbBPin_create $bterm]
     odb::dbBox_create $pin $layer [expr {$center - $half}] [$best yMin] \

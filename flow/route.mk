@@ -4,13 +4,17 @@
 export FLOW_SDC_FILE = $(DESIGN_SDC)
 
 # Clock tree. Leaves drive 8 pins at most, the library's fanout limit. The
-# SRAMs are clocked CLOCK_MACRO_LEAD early, and the AXI clock gets a chain
-# of CLOCK_MATCH_BUFFERS at its root to meet the core clock's insertion.
+# SRAMs are clocked CLOCK_MACRO_LEAD early, as are the registers behind
+# clock gates of at most CLOCK_GATE_SMALL registers by CLOCK_GATE_LEAD, and
+# the AXI clock gets a chain of CLOCK_MATCH_BUFFERS at its root to meet the
+# core clock's insertion.
 export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export CLOCK_MACRO_LEAD = 0.3
+export CLOCK_GATE_LEAD = 0.1
+export CLOCK_GATE_SMALL = 64
 export CLOCK_MATCH_BUFFERS = 12
 export CLOCK_MATCH_CELL = sg13g2_buf_1
 export CLOCK_MATCH_TOLERANCE = 0.15
@@ -27,7 +31,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_global.tcl
 # the slow corner's wires, which the nominal extraction rules leave out.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export ROUTED_HOLD_MARGIN = 0.1
-export ROUTED_SETUP_MARGIN = 0.4
+export ROUTED_SETUP_MARGIN = 0.5
 
 # Fill without decap cells, which break the Metal1 spacing rule M1.b
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -17,4 +17,6 @@ route-1      2026-12-21  GDS          -4.177    -19.4       -1.034  8,374       
 route-2      2026-12-21  GDS          -4.338    -38.8       -1.156  10,335      0          3,363,926
 route-3      2026-12-21  GDS          -4.380    -5.7        -1.146  19,062      0          3,388,695
 route-4      2026-12-21  GDS          -4.213    -4.4        -0.878  16,555      0          3,383,355
+route-5      2026-12-21  GDS          -1.607    -1.7        +0.047  9,514       0          3,427,155
+route-6      2026-12-21  GDS          -2.100    -2.1        +0.106  8,619       0          3,429,814
 ===========  ==========  ===========  ========  ==========  ======  ==========  =========  =================  ======
