@@ -31,7 +31,7 @@ REPORT_FILES = flow/report_placed.tcl flow/fastroute.tcl
 
 .PHONY: all synth floorplan place flow check-floorplan picture clean FORCE \
         equiv equiv-synth equiv-placed placed-reports early check-placed-slack ci \
-        cts route final gds final-files check-clocks
+        cts route final gds final-files check-clocks check-routed
 all: flow
 
 # Content stamps. A stamp is rewritten, and its stage redone, only when the
@@ -113,7 +113,12 @@ early: placed-reports
 # Negative placed setup slack fails unless signoff/pending lists its figure
 check-placed-slack: placed-reports
 	python3 scripts/check_placed_slack.py --report $(PLACED_REPORTS)/placed_slack.rpt \
-	  --pending signoff/pending --key $(DESIGN)-placed:setup
+	  --pending signoff/pending --key placed_setup
+
+# Router violations, and negative routed slack that signoff/pending doesn't list
+check-routed: final-files
+	python3 scripts/check_routed.py --route $(PNR_LOGS)/5_2_route.json \
+	  --report $(PNR_LOGS)/6_report.json --pending signoff/pending
 
 # Continuous integration: every check, in order, with times
 ci:

@@ -22,3 +22,6 @@ source constraints/ldpc_dec_scan.sdc
 # Bound the asynchronous inputs and crossings
 source constraints/ldpc_dec_resets.sdc
 source constraints/ldpc_dec_tck_crossings.sdc
+
+# Bound the scan chain paths between TCK and the core clocks
+source constraints/ldpc_dec_chain_bounds.sdc

@@ -29,7 +29,7 @@ def main():
     parser = argparse.ArgumentParser(description="Fail on negative placed setup slack unless a pending row lists it.")
     parser.add_argument("--report", required=True, help="placed slack report")
     parser.add_argument("--pending", required=True, help="pending list")
-    parser.add_argument("--key", required=True, help="row key, such as ldpc_dec-placed:setup")
+    parser.add_argument("--key", required=True, help="row key without a colon, such as placed_setup")
     args = parser.parse_args()
 
     slack = worst_slack(args.report)

@@ -52,6 +52,7 @@ step supply make --no-print-directory check-supply
 step early make --no-print-directory early
 step slack make --no-print-directory check-placed-slack
 step equiv make --no-print-directory equiv
+step route make --no-print-directory check-routed
 
 echo "ci: summary"
 printf '  %s\n' "${summary[@]}"

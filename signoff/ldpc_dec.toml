@@ -89,10 +89,7 @@ scheme = "synchroniser"
 from = ["u_bist.done", "u_bist.passed", "u_input_ring.g_bank[*].u_sram.u_compare.fail", "u_output_buffer.u_bank_even.u_compare.fail", "u_output_buffer.u_bank_odd.u_compare.fail", "u_rollback.g_half[*].u_sram.u_compare.fail"]
 reason = "BIST done, passed and the sixteen fail flags into the TAP, each bit through its own ldpc_sync stage; the flags are final before done rises and stay until rst_n"
 
-# Power of the sustained workload, fed at five points per rail on TopMetal2
-# at 10, 30, 50, 70 and 90% of the die width and at mid-height. The points are
-# for a 4,900 x 1,300 um die and follow the outline.
+# Power of the sustained workload. The grid is fed through the block's five
+# TopMetal2 pins a rail, which stand where the chip's taps reach the block.
 [power]
 workload = "test=workload"
-sources.VDD = [["TopMetal2", 490.0, 650.0], ["TopMetal2", 1470.0, 650.0], ["TopMetal2", 2450.0, 650.0], ["TopMetal2", 3430.0, 650.0], ["TopMetal2", 4410.0, 650.0]]
-sources.VSS = [["TopMetal2", 490.0, 650.0], ["TopMetal2", 1470.0, 650.0], ["TopMetal2", 2450.0, 650.0], ["TopMetal2", 3430.0, 650.0], ["TopMetal2", 4410.0, 650.0]]
