@@ -19,4 +19,11 @@ route-3      2026-12-21  GDS          -4.380    -5.7        -1.146  19,062      
 route-4      2026-12-21  GDS          -4.213    -4.4        -0.878  16,555      0          3,383,355
 route-5      2026-12-21  GDS          -1.607    -1.7        +0.047  9,514       0          3,427,155
 route-6      2026-12-21  GDS          -2.100    -2.1        +0.106  8,619       0          3,429,814
+placement-2  2026-12-21  placement    +0.164    0.0         not     4,944       not        3,333,100          db2e185
+                                                            run                 routed
 ===========  ==========  ===========  ========  ==========  ======  ==========  =========  =================  ======
+
+Placement 2 is the placed design of the RTL after the input-ring and
+decision stages (``make flow`` on the working tree of commit ``db2e185``);
+its figure is the worst slack after the placement repair, with no path
+failing. Whole sign-off runs are recorded in ``signoff-1.rst``.
