@@ -31,7 +31,7 @@ REPORT_FILES = flow/report_placed.tcl flow/fastroute.tcl
 
 .PHONY: all synth floorplan place flow check-floorplan picture clean FORCE \
         equiv equiv-synth equiv-placed placed-reports early check-placed-slack ci \
-        cts route final gds final-files check-clocks check-routed
+        cts route final gds final-files check-clocks check-routed bench-pairs
 all: flow
 
 # Content stamps. A stamp is rewritten, and its stage redone, only when the
@@ -119,6 +119,10 @@ check-placed-slack: placed-reports
 check-routed: final-files
 	python3 scripts/check_routed.py --route $(PNR_LOGS)/5_2_route.json \
 	  --report $(PNR_LOGS)/6_report.json --pending signoff/pending
+
+# Bench runs with the RTL at other values of PAIRS (design review R1, R2, R3)
+bench-pairs:
+	scripts/bench_pairs.sh
 
 # Continuous integration: every check, in order, with times
 ci:

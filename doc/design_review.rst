@@ -21,7 +21,7 @@ adopted, and the test or run that covers it. Bench runs are named by their
      - 1057 = 33 x 32 + 1, so the last block of a load holds one LLR. A ring that waits for a full block never finishes a restore, and padding shifted in overwrites LLRs 0 to 30.
      - serious
      - The ring shifts exactly T times per load or restore, and on the last shift only the first 1057 - P(T - 1) lanes take new LLRs. The funnel is emptied at every frame end.
-     - Bench runs ``classes`` and ``throughput`` at PAIRS 32, repeated at PAIRS 25 and 40 by ``make bench-pairs``; the core's ring check after load and restore.
+     - Bench runs ``classes`` and ``throughput`` at the built PAIRS of 40, repeated at 25 and 32 by ``make bench-pairs``.
    * - R2
      - At PAIRS 24 a clean frame takes about 98 cycles, so clean traffic at one frame per 96 cycles fills the input ring.
      - serious
