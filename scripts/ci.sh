@@ -57,8 +57,12 @@ step route make --no-print-directory check-routed
 echo "ci: summary"
 printf '  %s\n' "${summary[@]}"
 echo "ci: total $((SECONDS - ci_start)) s"
+passed=$(printf '%s\n' "${summary[@]}" | grep -c " pass " || true)
+failures=$(printf '%s\n' "${summary[@]}" | grep -c " FAIL " || true)
 if [ "$failed" -ne 0 ]; then
   echo "ci: FAILED"
+  echo "ci: $passed passed, $failures failed"
   exit 1
 fi
 echo "ci: PASSED"
+echo "ci: $passed passed, $failures failed"
