@@ -51,6 +51,29 @@ Diagnosis and fixes
 * The bench judged outputs before the synchronized reset had acted, which a
   netlist starting from all ones shows at once. It now waits for the reset.
 
-None of these fixes has been through a whole run yet. Power and IR drop
-gave no figure, and the mutant, fault and record checks were not reached
-before this record was written.
+None of these fixes has been through a whole run yet.
+
+Figures
+-------
+
+=====================================  ==========================
+figure                                 whole run 1
+=====================================  ==========================
+verdict                                SIGNOFF FAIL
+power at the peak-load workload        213.7 mW (clock 30.4 mW)
+IR drop                                no figure (feed points)
+lines and branches covered             98.4% and 95.4%
+mutants caught, all and control        83.3% and 70.0%
+setup, func slow (one chain path)      -4.213 ns
+hold, worst of all modes               +0.054 ns (fast corner)
+clock latency and skew, slow           2.244 ns and 0.672 ns
+port register skew                     0.084 ns
+router violations                      0
+DRC markers                            32 (supply pins off grid)
+utilisation                            64.7%
+=====================================  ==========================
+
+The verdict also counts the pending rows of 16 checks that passed, which
+the command asks to remove; the pending list has been rewritten since. The
+fault check had no entry, goals passed, and the record check needs a first
+recorded run.
