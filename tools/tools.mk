@@ -137,6 +137,12 @@ equiv-placed: equiv-synth place
 	$(MAKE) $(PLACED_REPORTS)/placed.v
 	$(EQUIV_SETTINGS) tools/equiv.sh placed $(PLACED_REPORTS)/placed.v $(SYNTH_NETLIST)
 
+# The routed netlist against the placed one, which the two proofs above
+# tie to the RTL. The tree, hold buffers and resized cells are the changes.
+.PHONY: equiv-routed
+equiv-routed: equiv-placed final-files
+	$(EQUIV_SETTINGS) tools/equiv.sh routed $(FINAL_DIR)/$(DESIGN).v $(PLACED_REPORTS)/placed.v
+
 # Same check by the tool's name
 .PHONY: eqcheck check-supply
 eqcheck: equiv
