@@ -305,8 +305,12 @@ is presenting (``dec_valid`` stays high until that beat is taken) and then
 keeps ``dec_valid`` low. Frames still in the input ring and the output buffer
 are discarded. Every memory enable is held low for at least one cycle before
 and after each change of a macro's ``BIST_EN``, as the SRAM datasheet requires.
-Each macro is then tested with March C- through port A, and each two-port
-macro is read once more through port B. The result is in ``STATUS``,
+Each macro is then tested with March C- through port A. Two more elements
+follow, one up and one down the addresses, each reading the word through
+port B and then writing its complement through port A, so that port B reads
+both values at every address. The single-port macros take only the writes of
+these elements. BIST ends about 3,900 ``clk`` cycles after the request. The
+result is in ``STATUS``,
 ``BIST_RESULT`` and the TAP's ``BIST_STATUS`` register. After BIST the decoder
 stays halted until ``rst_n`` is asserted.
 
@@ -351,7 +355,9 @@ Scan
 
 ``scan_mode`` high opens every clock gate and bypasses the reset synchronizers,
 so that the scan clocks and ``rst_n`` control every flop directly. In shift mode
-``scan_en`` is high and the three clock ports run at 20 MHz. There are 16
+``scan_en`` is high and the three clock ports run at 20 MHz. ``rst_n`` and
+``jtag_trst_n`` must be held high while shifting, because the TAP's flops on
+the chains are cleared by ``jtag_trst_n`` directly. There are 16
 chains, balanced within one flop, from ``scan_in[i]`` to ``scan_out[i]``. The
 chains are stitched after placement. In the RTL ``scan_out`` is tied low.
 

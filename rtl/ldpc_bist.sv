@@ -29,7 +29,9 @@ module ldpc_bist (
     FINISHED
   } bist_state;
 
-  // March C- elements, then one read sweep through port B
+  // March C- elements through port A, then two elements that read through
+  // port B and write through port A, so that port B reads both values at
+  // every address in both directions
   typedef enum logic [2:0] {
     WRITE_ZERO,
     UP_ZERO_ONE,
@@ -37,7 +39,8 @@ module ldpc_bist (
     DOWN_ZERO_ONE,
     DOWN_ONE_ZERO,
     READ_ZERO,
-    READ_PORT_B
+    PORT_B_UP,
+    PORT_B_DOWN
   } march_element;
 
   bist_state state;
@@ -57,11 +60,13 @@ module ldpc_bist (
   logic sweep_done;
   logic descending;
   logic two_phase;
+  logic port_b_element;
   logic gated_clk;
 
   assign start = request && !request_seen;
-  assign descending = element == DOWN_ZERO_ONE || element == DOWN_ONE_ZERO;
-  assign two_phase = element == UP_ZERO_ONE || element == UP_ONE_ZERO || descending;
+  assign port_b_element = element == PORT_B_UP || element == PORT_B_DOWN;
+  assign descending = element == DOWN_ZERO_ONE || element == DOWN_ONE_ZERO || element == PORT_B_DOWN;
+  assign two_phase = element != WRITE_ZERO && element != READ_ZERO;
   assign sweep_done = descending ? test_address == 8'd0 : test_address == 8'd255;
 
   // The controller sits at the west end, far from the core reset
@@ -156,7 +161,11 @@ module ldpc_bist (
                   element <= READ_ZERO;
                 end
                 READ_ZERO: begin
-                  element <= READ_PORT_B;
+                  element <= PORT_B_UP;
+                end
+                PORT_B_UP: begin
+                  element <= PORT_B_DOWN;
+                  test_address <= 8'd255;
                 end
                 default: begin
                   state <= CLOSE;
@@ -191,9 +200,9 @@ module ldpc_bist (
   end
 
   // port controls
-  assign test_port_a = state == MARCH && element != READ_PORT_B;
-  assign test_port_b = state == MARCH && element == READ_PORT_B;
-  assign test_write = element != READ_ZERO && element != READ_PORT_B && (write_phase || element == WRITE_ZERO);
+  assign test_port_a = state == MARCH && (!port_b_element || write_phase);
+  assign test_port_b = state == MARCH && port_b_element && !write_phase;
+  assign test_write = element != READ_ZERO && (write_phase || element == WRITE_ZERO);
 
   // data written, or expected on a read
   always_comb begin
@@ -202,6 +211,8 @@ module ldpc_bist (
       UP_ONE_ZERO: test_data_one = !write_phase;
       DOWN_ZERO_ONE: test_data_one = write_phase;
       DOWN_ONE_ZERO: test_data_one = !write_phase;
+      PORT_B_UP: test_data_one = write_phase;
+      PORT_B_DOWN: test_data_one = !write_phase;
       default: test_data_one = 1'b0;
     endcase
   end
@@ -241,6 +252,6 @@ module ldpc_bist (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!reset_n) halt == (state != IDLE));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) halt == (state != IDLE));
 
 endmodule

@@ -458,7 +458,7 @@ module ldpc_input_ring (
   assign beat_data = fifo_data[0];
 
   // A load starts only on a whole frame, and the prefetch buffer never overflows.
-  assert property (@(posedge clk) disable iff (!reset_n) !load_start || available != 5'd0);
-  assert property (@(posedge clk) disable iff (!reset_n) occupancy <= 3'(DEPTH));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !load_start || available != 5'd0);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) occupancy <= 3'(DEPTH));
 
 endmodule

@@ -117,17 +117,17 @@ module ldpc_load_funnel
 
   // every load makes exactly T shifts
   property shifts_per_load;
-    @(posedge clk) disable iff (!rst_n) shift && last_block |-> shifts == SHIFT_BITS'(TAP_CYCLES - 1) && beats == BEAT_BITS'(FRAME_BEATS) && count == COUNT_BITS'(LAST_LANES);
+    @(posedge clk) disable iff (rst_n !== 1'b1) shift && last_block |-> shifts == SHIFT_BITS'(TAP_CYCLES - 1) && beats == BEAT_BITS'(FRAME_BEATS) && count == COUNT_BITS'(LAST_LANES);
   endproperty
   assert property (shifts_per_load);
 
   property full_blocks_only;
-    @(posedge clk) disable iff (!rst_n) shift && !last_block |-> count >= COUNT_BITS'(PAIRS) && shifts < SHIFT_BITS'(TAP_CYCLES - 1);
+    @(posedge clk) disable iff (rst_n !== 1'b1) shift && !last_block |-> count >= COUNT_BITS'(PAIRS) && shifts < SHIFT_BITS'(TAP_CYCLES - 1);
   endproperty
   assert property (full_blocks_only);
 
   property no_overflow;
-    @(posedge clk) disable iff (!rst_n) count <= COUNT_BITS'(SLOTS);
+    @(posedge clk) disable iff (rst_n !== 1'b1) count <= COUNT_BITS'(SLOTS);
   endproperty
   assert property (no_overflow);
 

@@ -316,8 +316,8 @@ module ldpc_output_buffer #(
   end
 
   // A commit follows a reservation, and the skid buffer never overflows.
-  assert property (@(posedge clk) disable iff (!reset_n) !ob_commit || reserved);
-  assert property (@(posedge clk) disable iff (!reset_n) !ob_reserve || ob_slot_free);
-  assert property (@(posedge clk) disable iff (!reset_n) occupancy <= 3'(DEPTH));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !ob_commit || reserved);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !ob_reserve || ob_slot_free);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) occupancy <= 3'(DEPTH));
 
 endmodule

@@ -171,6 +171,6 @@ module ldpc_output_funnel #(
   assign busy = hold_valid != 2'd0 || write_enable != 2'd0;
 
   // at most one write per bank per cycle: a full holding register never meets two new words
-  assert property (@(posedge clk) disable iff (!reset_n) overflow == 2'd0);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) overflow == 2'd0);
 
 endmodule

@@ -393,27 +393,27 @@ module ldpc_sequencer
   end
 
   property one_load_per_frame;
-    @(posedge clk) disable iff (!rst_n) src_start && !src_restore |-> !frame_open || ob_commit;
+    @(posedge clk) disable iff (rst_n !== 1'b1) src_start && !src_restore |-> !frame_open || ob_commit;
   endproperty
   assert property (one_load_per_frame);
 
   property one_restore_per_frame;
-    @(posedge clk) disable iff (!rst_n) src_start && src_restore |-> frame_open && !pass_soft && iterations == COUNT_WIDTH'(BF_ITERATIONS);
+    @(posedge clk) disable iff (rst_n !== 1'b1) src_start && src_restore |-> frame_open && !pass_soft && iterations == COUNT_WIDTH'(BF_ITERATIONS);
   endproperty
   assert property (one_restore_per_frame);
 
   property reserved_before_pass;
-    @(posedge clk) disable iff (!rst_n) hd_first |-> reserved;
+    @(posedge clk) disable iff (rst_n !== 1'b1) hd_first |-> reserved;
   endproperty
   assert property (reserved_before_pass);
 
   property pass_length;
-    @(posedge clk) disable iff (!rst_n) write_valid && write_last |-> pass_elapsed == COUNT_WIDTH'(PASS_CYCLES);
+    @(posedge clk) disable iff (rst_n !== 1'b1) write_valid && write_last |-> pass_elapsed == COUNT_WIDTH'(PASS_CYCLES);
   endproperty
   assert property (pass_length);
 
   property load_after_drain;
-    @(posedge clk) disable iff (!rst_n) load_shift |-> !(compare_valid || format_valid || (write_valid && pass_variable));
+    @(posedge clk) disable iff (rst_n !== 1'b1) load_shift |-> !(compare_valid || format_valid || (write_valid && pass_variable));
   endproperty
   assert property (load_after_drain);
 

@@ -97,6 +97,6 @@ module ldpc_sram_1p (
   // no access at the pins in the cycle before, of and after a change of BIST_EN
   assign access = memory_access || bist_select;
 
-  assert property (@(posedge clk) disable iff (!reset_n) bist_enable_stage != $past(bist_enable_stage) || $past(bist_enable_stage) != $past(bist_enable_stage, 2) |-> !access && !$past(access));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) bist_enable_stage != $past(bist_enable_stage) || $past(bist_enable_stage) != $past(bist_enable_stage, 2) |-> !access && !$past(access));
 
 endmodule

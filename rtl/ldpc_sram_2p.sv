@@ -130,6 +130,6 @@ module ldpc_sram_2p (
   // no access at the pins in the cycle before, of and after a change of BIST_EN
   assign access = write_access || read_access || bist_port_a_stage || bist_port_b_stage;
 
-  assert property (@(posedge clk) disable iff (!reset_n) bist_enable_stage != $past(bist_enable_stage) || $past(bist_enable_stage) != $past(bist_enable_stage, 2) |-> !access && !$past(access));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) bist_enable_stage != $past(bist_enable_stage) || $past(bist_enable_stage) != $past(bist_enable_stage, 2) |-> !access && !$past(access));
 
 endmodule
