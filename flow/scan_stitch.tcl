@@ -406,6 +406,33 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
 
+  # Move a first stage away from a lockup latch. In function mode the latch
+  # is transparent, so a first stage before it would feed a second flop.
+  for {set index 0} {$index < [llength $members] - 1} {incr index} {
+    set here [lindex $members $index]
+    if {![needs_lockup $here [lindex $members [expr {$index + 1}]]]
+        || ![is_first_stage $here $synchronizer_names]} {
+      continue
+    }
+    set found 0
+    for {set other_index [expr {$index - 1}]} {$other_index >= 1} {incr other_index -1} {
+      set other [lindex $members $other_index]
+      if {$domain_of([$other getName]) ne $domain_of([$here getName])
+          || $falling_of([$other getName]) != $falling_of([$here getName])} {
+        break
+      }
+      if {![is_first_stage $other $synchronizer_names]} {
+        set members [lreplace $members $other_index $other_index $here]
+        set members [lreplace $members $index $index $other]
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      utl::error FLW 943 "scan: [$here getName] can only stand before a lockup latch"
+    }
+  }
+
   # The ports are timed on the rising edge
   foreach end [list [lindex $members 0] [lindex $members end]] {
     if {$falling_of([$end getName])} {
