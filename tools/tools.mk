@@ -81,9 +81,9 @@ $(PNR_RESULTS)/cleared-%: $(STAMP_DIR)/%.sha256 $(PNR_RESULTS)/1_2_yosys.v
 # Insertion delay, skew and the trunk rule at the slow corner
 CLOCK_DB ?= $(PNR_RESULTS)/4_cts.odb
 check-clocks: $(CLOCK_DB)
-	mkdir -p $(BUILD_DIR)/reports
+	mkdir -p $(dir $(or $(CLOCK_REPORT),$(BUILD_DIR)/reports/clocks.rpt))
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) CLOCK_DB=$(abspath $(CLOCK_DB)) \
-	  FLOW_SDC_FILE=$(SDC_FILE) FLOW_DIR=flow REPORT=$(BUILD_DIR)/reports/clocks.rpt \
+	  FLOW_SDC_FILE=$(SDC_FILE) FLOW_DIR=flow REPORT=$(or $(CLOCK_REPORT),$(BUILD_DIR)/reports/clocks.rpt) \
 	  $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS) scripts/clock_report.tcl
 
 # Reports and picture of the placed design
@@ -106,7 +106,8 @@ CHECK_DEF ?= $(PLACED_REPORTS)/placed.def
 check-floorplan: $(CHECK_DEF)
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) PLACED_DEF=$(abspath $(CHECK_DEF)) \
 	  FLOW_CONFIG=$(abspath $(FLOW_CONFIG)) PIN_ORDER_FILE=flow/pin_order.cfg \
-	  SYNTH_CELLS=$(SYNTH_DIR)/cells.txt \
+	  SYNTH_CELLS=$(SYNTH_DIR)/cells.txt RTL_DIR=$(RTL_DIR) \
+	  $(if $(FLOORPLAN_CHECKS),CHECKS="$(FLOORPLAN_CHECKS)") \
 	  $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS) scripts/check_floorplan.tcl
 
 # Placed netlist, for the equivalence check
@@ -153,7 +154,7 @@ check-supply: $(CHECK_DEF)
 	  $(PNR_EXE) -exit -no_init -threads 1 scripts/check_supply.tcl
 
 # Tools that the checks call
-CHECK_TOOLS = signoff $(SYNTH_EXE) $(PNR_EXE) eqcheck verilator $(PICTURE_EXE) yosys
+CHECK_TOOLS = signoff $(SYNTH_EXE) $(PNR_EXE) eqcheck poppy verilator $(PICTURE_EXE) yosys
 .PHONY: check-tools
 check-tools:
 	@missing=""; \
