@@ -63,6 +63,10 @@ $(BUILD_DIR)/rtl/ldpc_code_pkg.sv: model/ldpc_code.py
 	  ldpc_code.write_package(ldpc_code.Code().diffset, "$@")'
 
 include tools/tools.mk
+include tools/sim.mk
+include tools/sim_bist.mk
+include tools/checks.mk
+include scripts/em.mk
 
 synth: $(SYNTH_NETLIST)
 

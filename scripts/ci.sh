@@ -45,7 +45,7 @@ regenerate() {
 
 step model python3 model/test_model.py
 step generated regenerate
-step function signoff run signoff/$DESIGN.toml --only lock,design,bench,mutants \
+step function signoff run signoff/$DESIGN.toml --only lock,design,bench,mutants,coverage \
   --out build/signoff/function -j "$SIGNOFF_JOBS"
 step flow make --no-print-directory flow
 step supply make --no-print-directory check-supply
@@ -53,6 +53,15 @@ step early make --no-print-directory early
 step slack make --no-print-directory check-placed-slack
 step equiv make --no-print-directory equiv
 step route make --no-print-directory check-routed
+step routed-equiv make --no-print-directory equiv-routed
+routed_def=build/$DESIGN/final/$DESIGN.def
+step chains make --no-print-directory check-floorplan CHECK_DEF=$routed_def
+step clocks make --no-print-directory check-clocks CLOCK_DB=$routed_def
+step scan make --no-print-directory scan-shift-sim
+step four-state make --no-print-directory four-state-sim
+step bist make --no-print-directory bist-netlist-sim
+step selftests make --no-print-directory scan-shift-sim-selftest four-state-sim-selftest \
+  bist-netlist-sim-selftest check-floorplan-selftest check-clocks-selftest check-em-selftest
 
 echo "ci: summary"
 printf '  %s\n' "${summary[@]}"

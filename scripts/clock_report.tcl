@@ -14,6 +14,11 @@ proc fail {message} {
   puts "clocks: FAIL $message"
 }
 
+proc figure {name value unit} {
+  puts "figure: $name $value $unit"
+  puts $::report "figure: $name $value $unit"
+}
+
 # Load the design at the slow corner alone
 define_corners slow
 foreach lib [list \
@@ -104,6 +109,7 @@ proc stats {values} {
 
 # Arrivals at the registers and at the SRAMs, clock by clock
 set report [open $::env(REPORT) w]
+set means [dict create]
 puts $report [format "%-11s %7s %9s %9s %9s %9s %9s" clock pins "min (ns)" "max (ns)" \
   "mean (ns)" "skew (ns)" "SRAM (ns)"]
 foreach clock $clocks {
@@ -144,6 +150,9 @@ foreach clock $clocks {
     set insertion [expr {max($high, $macro_high)}]
     dict set macro_range $clock [list $macro_low $macro_high]
   }
+  figure ${clock}_insertion [format %.3f $insertion] ns
+  figure ${clock}_register_mean [format %.3f $mean] ns
+  figure ${clock}_skew [format %.3f [expr {$high - $low}]] ns
   set latest [lrange [lsort -real -decreasing -stride 2 -index 1 $clock_arrivals] 0 5]
   set line [format "%-11s %7d %9.3f %9.3f %9.3f %9.3f %9s" $clock [llength $register_arrivals] \
     $low $high $mean [expr {$high - $low}] $macro_text]
@@ -165,6 +174,7 @@ if {[dict exists $means clk] && [dict exists $means s_axi_aclk]} {
   set offset [expr {[dict get $means s_axi_aclk] - [dict get $means clk]}]
   puts $report [format "s_axi_aclk mean minus clk mean: %.3f ns (limit %.1f)" $offset $match_limit]
   puts [format "clocks: s_axi_aclk mean minus clk mean %.3f ns" $offset]
+  figure s_axi_aclk_offset [format %.3f $offset] ns
   if {abs($offset) > $match_limit} {
     fail [format "s_axi_aclk mean is %.3f ns from clk's, over %.1f ns" $offset $match_limit]
   }
@@ -175,6 +185,8 @@ if {[info exists macro_range] && [dict exists $macro_range clk]} {
   lassign [dict get $macro_range clk] macro_low macro_high
   set lead [expr {[dict get $means clk] - $macro_high}]
   puts $report [format "SRAM clock pins lead the clk register mean by %.3f ns at least" $lead]
+  figure clk_sram_insertion [format %.3f $macro_high] ns
+  figure clk_sram_lead [format %.3f $lead] ns
   if {$lead <= 0.0} {
     fail [format "an SRAM clock pin is %.3f ns later than the clk register mean" [expr {-$lead}]]
   }
@@ -219,6 +231,7 @@ foreach port [get_ports -filter "direction != inout"] {
 puts $report [format "port registers: worst %.3f ns from their clock's mean at %s" \
   $worst_port_register $worst_port_name]
 puts [format "clocks: port registers within %.3f ns of the mean" $worst_port_register]
+figure port_register_gap [format %.3f $worst_port_register] ns
 if {$worst_port_register > $port_register_limit} {
   fail [format "port register %s is %.3f ns from the mean, over %.1f ns" $worst_port_name \
     $worst_port_register $port_register_limit]
@@ -269,6 +282,50 @@ foreach clock $clocks {
   }
   puts $report "trunk of $clock: $count nets to [$net getName], [llength $loads] branches"
   puts "clocks: trunk of $clock has $count nets"
+  figure ${clock}_trunk_nets $count nets
+}
+
+# Core utilization by standard cells, without and with fill, taps and decaps
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
+set macro_area 0.0
+set cell_area 0.0
+set filler_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+  set type [$master getType]
+  if {$type eq "BLOCK"} {
+    set box [$inst getBBox]
+    set macro_area [expr {$macro_area + [$box dx] * [$box dy] / $dbu / $dbu}]
+  } elseif {$type in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* $type] ||
+            [string match *decap* [$master getName]]} {
+    set filler_area [expr {$filler_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set free_area [expr {$core_area - $macro_area}]
+if {$cell_area <= 0.0 || $free_area <= 0.0} {
+  fail [format "no utilization: cells %.0f um2 in %.0f um2 of core beside the macros" $cell_area $free_area]
+  set free_area 1.0
+}
+set utilization [expr {100.0 * $cell_area / $free_area}]
+set filled [expr {100.0 * ($cell_area + $filler_area) / $free_area}]
+set line [format "cells %.0f um2, with fill %.0f um2, in %.0f um2 of core beside %.0f um2 of macros:\
+  %.1f %%, %.1f %% with fill" $cell_area [expr {$cell_area + $filler_area}] $free_area $macro_area \
+  $utilization $filled]
+puts $report "utilization: $line"
+puts "clocks: utilization $line"
+figure core_area [format %.0f $core_area] um2
+figure macro_area [format %.0f $macro_area] um2
+figure cell_area [format %.0f $cell_area] um2
+figure fill_area [format %.0f $filler_area] um2
+figure cell_utilization [format %.1f $utilization] %
+figure cell_utilization_with_fill [format %.1f $filled] %
+foreach message $failures {
+  puts $report "FAIL $message"
 }
 close $report
 

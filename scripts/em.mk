@@ -1,0 +1,66 @@
+# Supply current density, IR drop and clock trunks
+
+.PHONY: em-signoff check-em check-em-selftest
+
+# Inputs of the check. The power and ir files come from a sign-off run of
+# the power and ir groups (em-signoff), which must have judged the same DEF.
+EM_SIGNOFF_CONFIG ?= signoff/ldpc_dec.toml
+EM_SIGNOFF_BUILD ?= $(BUILD_DIR)
+EM_SIGNOFF_DIR ?= build/signoff/em_ir
+EM_SIGNOFF_JOBS ?= 4
+EM_DEF ?= $(BUILD_DIR)/final/$(DESIGN).def
+EM_TECH_LEF ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+EM_CELL_LEFS ?= $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+                $(SRAM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+EM_LIBERTY ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+EM_CLOCKS ?= clk s_axi_aclk jtag_tck
+
+# Limits: 1.25 times peak-load power, 60% of 70% of the DC current limit,
+# a 2% drop, and trunks at twice the layer width and spacing that may fall
+# back to default width for at most one cell row (3.78 um) at a pin
+EM_SCALE ?= 1.25
+EM_DENSITY_FRACTION ?= 0.42
+EM_DROP_LIMIT ?= 2.0
+EM_TRUNK_RULE ?= clock_trunk
+EM_TAPER_LIMIT ?= 3.78
+
+EM_CHECK = python3 scripts/em_check.py --scale $(EM_SCALE) --density-fraction $(EM_DENSITY_FRACTION) \
+  --drop-limit $(EM_DROP_LIMIT) --taper-limit $(EM_TAPER_LIMIT)
+
+em-signoff:
+	signoff run $(EM_SIGNOFF_CONFIG) --only power,ir -D build=$(EM_SIGNOFF_BUILD) --out $(EM_SIGNOFF_DIR) -j $(EM_SIGNOFF_JOBS)
+
+check-em:
+	$(EM_CHECK) --signoff $(EM_SIGNOFF_DIR) --def $(EM_DEF) --tech-lef $(EM_TECH_LEF) \
+	  --cell-lef $(EM_CELL_LEFS) --liberty $(EM_LIBERTY) --clocks $(EM_CLOCKS) --trunk-rule $(EM_TRUNK_RULE)
+
+# Each bad case overlays em_good with its own files, may list files to
+# remove, and holds in expect a text that its FAIL line must contain
+EM_CASE_DIR = tests/cases
+EM_BAD_CASES = $(filter-out $(EM_CASE_DIR)/em_good,$(wildcard $(EM_CASE_DIR)/em_*))
+EM_SELFTEST_DIR = build/em_selftest
+
+check-em-selftest:
+	@rm -rf $(EM_SELFTEST_DIR) && mkdir -p $(EM_SELFTEST_DIR)
+	@failed=0; \
+	for source in $(EM_CASE_DIR)/em_good $(EM_BAD_CASES); do \
+	  name=$$(basename $$source); work=$(EM_SELFTEST_DIR)/$$name; \
+	  cp -r $(EM_CASE_DIR)/em_good $$work && cp -r $$source/. $$work/; \
+	  if [ -f $$work/remove ]; then (cd $$work && rm -f $$(cat remove)); fi; \
+	  $(EM_CHECK) --signoff $$work --def $$work/block.def --tech-lef $$work/tech.lef \
+	    --cell-lef $$work/cells.lef --liberty $$work/cells.lib --clocks clk --trunk-rule trunk \
+	    > $$work.log 2>&1; status=$$?; \
+	  if [ $$name = em_good ]; then \
+	    if [ $$status -eq 0 ]; then echo "em-selftest: $$name passes"; \
+	    else echo "em-selftest: FAIL $$name does not pass, see $$work.log"; failed=1; fi; \
+	  elif [ $$status -eq 0 ]; then \
+	    echo "em-selftest: FAIL $$name passes"; failed=1; \
+	  else \
+	    line=$$(grep "^em: FAIL" $$work.log | grep -F -f $$source/expect | head -1); \
+	    if [ -s $$source/expect ] && [ -n "$$line" ]; then echo "em-selftest: $$name fails as expected: $$line"; \
+	    else echo "em-selftest: FAIL $$name fails without the expected line, see $$work.log"; failed=1; fi; \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "em-selftest: FAIL"; exit 1; fi; \
+	echo "em-selftest: PASS, $(words $(EM_BAD_CASES)) bad cases fail"

@@ -1,0 +1,1240 @@
+#!/usr/bin/env python3
+"""Supply current density, IR drop and clock trunks"""
+
+import argparse
+import csv
+import json
+import math
+import re
+import sys
+
+
+class InputError(Exception):
+    pass
+
+
+def fail_input(path, message):
+    raise InputError(f"{path}: {message}")
+
+
+# LEF
+
+def lef_tokens(path):
+    with open(path) as file:
+        text = file.read()
+    text = re.sub(r"#[^\n]*", "", text)
+    return re.findall(r'"[^"]*"|;|[^\s;]+', text)
+
+
+def lef_statements(tokens, start, end_name):
+    """Statements of a block up to END end_name, and the index after it."""
+    statements = []
+    current = []
+    index = start
+    while index < len(tokens):
+        token = tokens[index]
+        if token.upper() == "END" and not current and index + 1 < len(tokens) \
+                and tokens[index + 1] == end_name:
+            return statements, index + 2
+        if token == ";":
+            statements.append(current)
+            current = []
+        else:
+            current.append(token)
+        index += 1
+    return None, index
+
+
+def skip_block(tokens, start, end_name, path):
+    index = start
+    while index + 1 < len(tokens):
+        if tokens[index].upper() == "END" and tokens[index + 1] == end_name:
+            return index + 2
+        index += 1
+    fail_input(path, f"no END {end_name}")
+
+
+def number(text, path, what):
+    try:
+        return float(text)
+    except ValueError:
+        fail_input(path, f"{what}: '{text}' is no number")
+
+
+def read_tech_lef(path):
+    tokens = lef_tokens(path)
+    layers = {}
+    vias = {}
+    index = 0
+    while index < len(tokens):
+        keyword = tokens[index].upper()
+        if keyword == "LAYER" and index + 1 < len(tokens):
+            name = tokens[index + 1]
+            statements, index = lef_statements(tokens, index + 2, name)
+            if statements is None:
+                fail_input(path, f"layer {name} has no END")
+            layers[name] = parse_layer(name, statements, path, len(layers))
+        elif keyword == "VIA" and index + 1 < len(tokens):
+            name = tokens[index + 1]
+            statements, index = lef_statements(tokens, index + 2, name)
+            if statements is None:
+                fail_input(path, f"via {name} has no END")
+            vias[name] = parse_lef_via(statements, path)
+        elif keyword in ("VIARULE", "SITE", "MACRO", "NONDEFAULTRULE") and index + 1 < len(tokens):
+            index = skip_block(tokens, index + 2, tokens[index + 1], path)
+        elif keyword in ("UNITS", "PROPERTYDEFINITIONS", "SPACING"):
+            index = skip_block(tokens, index + 1, keyword, path)
+        else:
+            index += 1
+    if not layers:
+        fail_input(path, "no LAYER")
+    return layers, vias
+
+
+def parse_layer(name, statements, path, order):
+    layer = {"type": None, "width": None, "spacing": None, "dc": None, "order": order}
+    for statement in statements:
+        if not statement:
+            continue
+        keyword = statement[0].upper()
+        if keyword == "TYPE":
+            layer["type"] = statement[1].upper()
+        elif keyword == "WIDTH" and len(statement) == 2:
+            layer["width"] = number(statement[1], path, f"{name} WIDTH")
+        elif keyword == "SPACING":
+            value = number(statement[1], path, f"{name} SPACING")
+            if len(statement) == 2 and (layer["spacing"] is None or value < layer["spacing"]):
+                layer["spacing"] = value
+        elif keyword == "SPACINGTABLE":
+            # The first width row holds the smallest spacing of the table
+            try:
+                row = statement.index("WIDTH")
+                value = float(statement[row + 2])
+            except (ValueError, IndexError):
+                fail_input(path, f"{name} SPACINGTABLE not read: {' '.join(statement)}")
+            if layer["spacing"] is None or value < layer["spacing"]:
+                layer["spacing"] = value
+        elif keyword == "DCCURRENTDENSITY":
+            if len(statement) != 3 or statement[1].upper() != "AVERAGE":
+                fail_input(path, f"{name} DCCURRENTDENSITY not read: {' '.join(statement)}")
+            layer["dc"] = number(statement[2], path, f"{name} DCCURRENTDENSITY")
+    return layer
+
+
+def lef_rect(statement, path):
+    """Bounding box of a RECT or POLYGON statement, MASK left out."""
+    values = []
+    skip = False
+    for word in statement[1:]:
+        if word.upper() == "MASK":
+            skip = True
+        elif skip:
+            skip = False
+        else:
+            values.append(number(word, path, statement[0]))
+    if len(values) < 4 or len(values) % 2:
+        fail_input(path, f"{' '.join(statement)} not read")
+    xs, ys = values[0::2], values[1::2]
+    return (min(xs), min(ys), max(xs), max(ys))
+
+
+def parse_lef_via(statements, path):
+    shapes = {}
+    layer = None
+    for statement in statements:
+        if not statement:
+            continue
+        keyword = statement[0].upper()
+        if keyword == "LAYER":
+            layer = statement[1]
+            shapes.setdefault(layer, [])
+        elif keyword in ("RECT", "POLYGON") and layer is not None:
+            shapes[layer].append(lef_rect(statement, path))
+    return {"shapes": shapes}
+
+
+def read_cell_lefs(paths):
+    masters = {}
+    for path in paths:
+        tokens = lef_tokens(path)
+        index = 0
+        while index < len(tokens):
+            keyword = tokens[index].upper()
+            if keyword == "MACRO" and index + 1 < len(tokens):
+                name = tokens[index + 1]
+                index = parse_macro(tokens, index + 2, name, masters, path)
+            elif keyword in ("PROPERTYDEFINITIONS", "UNITS"):
+                index = skip_block(tokens, index + 1, keyword, path)
+            elif keyword in ("SITE", "LAYER", "VIA", "VIARULE") and index + 1 < len(tokens):
+                index = skip_block(tokens, index + 2, tokens[index + 1], path)
+            else:
+                index += 1
+    return masters
+
+
+def parse_macro(tokens, index, name, masters, path):
+    master = {"class": "", "pins": {}, "size": None, "supply": []}
+    masters[name] = master
+    pin = None
+    use = None
+    shapes = []
+    while index < len(tokens):
+        token = tokens[index]
+        upper = token.upper()
+        following = tokens[index + 1] if index + 1 < len(tokens) else None
+        if upper == "END" and following == name and pin is None:
+            return index + 2
+        if upper == "END" and pin is not None and following == pin:
+            if use in ("POWER", "GROUND"):
+                master["supply"].extend((pin, *shape) for shape in shapes)
+            pin = None
+            index += 2
+        elif upper == "OBS":
+            while index < len(tokens) and not (tokens[index].upper() == "END" and tokens[index - 1] == ";"):
+                index += 1
+            index += 1
+        elif upper == "PORT":
+            index = parse_port(tokens, index + 1, shapes, path)
+        elif upper == "CLASS" and pin is None:
+            end = tokens.index(";", index)
+            master["class"] = " ".join(tokens[index + 1:end]).upper()
+            index = end + 1
+        elif upper == "SIZE" and pin is None:
+            master["size"] = (number(tokens[index + 1], path, f"{name} SIZE"),
+                              number(tokens[index + 3], path, f"{name} SIZE"))
+            index += 4
+        elif upper == "PIN":
+            pin = following
+            use = None
+            shapes = []
+            master["pins"][pin] = "INPUT"
+            index += 2
+        elif upper == "DIRECTION" and pin is not None:
+            master["pins"][pin] = following.upper()
+            index += 2
+        elif upper == "USE" and pin is not None:
+            use = following.upper()
+            index += 2
+        else:
+            index += 1
+    fail_input(path, f"macro {name} has no END")
+
+
+def parse_port(tokens, index, shapes, path):
+    layer = None
+    while index < len(tokens):
+        upper = tokens[index].upper()
+        if upper == "END" and tokens[index - 1] in (";", "PORT"):
+            return index + 1
+        if upper == "LAYER":
+            layer = tokens[index + 1]
+            index += 2
+        elif upper in ("RECT", "POLYGON") and layer is not None:
+            end = tokens.index(";", index)
+            shapes.append((layer, *lef_rect(tokens[index:end], path)))
+            index = end + 1
+        else:
+            index += 1
+    fail_input(path, "PORT has no END")
+
+
+# Liberty
+
+def read_repeaters(paths):
+    """Buffers and inverters: cell to its input and output pin."""
+    repeaters = {}
+    pattern = re.compile(r'(\w+)\s*\(\s*((?:"[^"]*"|[^)"])*)\s*\)\s*\{|\}|(\w+)\s*:\s*("[^"]*"|[^;\n]*)\s*;')
+    for path in paths:
+        with open(path) as file:
+            text = re.sub(r"/\*.*?\*/", "", file.read(), flags=re.S)
+        stack = []
+        cell = None
+        pins = {}
+        for match in pattern.finditer(text):
+            group, argument, attribute, value = match.groups()
+            if group:
+                argument = argument.strip().strip('"')
+                stack.append((group, argument))
+                if group == "cell" and len(stack) == 2:
+                    cell = argument
+                    pins = {}
+                elif group == "pin" and cell is not None and len(stack) == 3:
+                    pins[argument] = {}
+            elif attribute:
+                if len(stack) == 3 and stack[-1][0] == "pin" and cell is not None:
+                    pins[stack[-1][1]][attribute] = value.strip().strip('"')
+            else:
+                if not stack:
+                    fail_input(path, "unbalanced braces")
+                group, argument = stack.pop()
+                if group == "cell" and len(stack) == 1:
+                    inputs = [pin for pin, item in pins.items() if item.get("direction") == "input"]
+                    outputs = [pin for pin, item in pins.items() if item.get("direction") == "output"]
+                    if len(inputs) == 1 and len(outputs) == 1:
+                        function = pins[outputs[0]].get("function", "").replace(" ", "")
+                        source = inputs[0]
+                        if function in (source, f"({source})", f"!{source}", f"!({source})",
+                                        f"{source}'", f"({source})'"):
+                            repeaters[argument] = (source, outputs[0])
+                    cell = None
+        if stack:
+            fail_input(path, "unbalanced braces")
+    if not repeaters:
+        fail_input(",".join(paths), "no buffer or inverter found")
+    return repeaters
+
+
+# DEF
+
+WIRING_KEYWORDS = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
+ORIENTATIONS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
+
+
+def def_statements(path):
+    """Section name and statement text of each statement in the DEF."""
+    section = None
+    lines = []
+    with open(path) as file:
+        for line in file:
+            stripped = line.strip()
+            if not stripped or stripped.startswith("#"):
+                continue
+            if section is None or (not lines and stripped.startswith("END ")):
+                words = stripped.split()
+                if words[0] == "END":
+                    section = None
+                    continue
+                if words[0] in ("VIAS", "NONDEFAULTRULES", "COMPONENTS", "PINS", "SPECIALNETS", "NETS"):
+                    section = words[0]
+                    continue
+                yield None, stripped
+                continue
+            lines.append(stripped)
+            if stripped.endswith(";"):
+                yield section, " ".join(lines)
+                lines = []
+    if lines:
+        fail_input(path, "the file ends inside a statement")
+
+
+ROTATIONS = {"N": (1, 0, 0, 1), "W": (0, -1, 1, 0), "S": (-1, 0, 0, -1), "E": (0, 1, -1, 0),
+             "FN": (-1, 0, 0, 1), "FW": (0, -1, -1, 0), "FS": (1, 0, 0, -1), "FE": (0, 1, 1, 0)}
+
+
+def rotate(orientation, x, y):
+    a, b, c, d = ROTATIONS[orientation]
+    return a * x + b * y, c * x + d * y
+
+
+def place_rect(rect, orientation, origin, size=None):
+    """A rectangle of a cell or pin, rotated and moved to its place in the design."""
+    corners = [rotate(orientation, x, y) for x in (rect[0], rect[2]) for y in (rect[1], rect[3])]
+    shift = (0.0, 0.0)
+    if size is not None:
+        outline = [rotate(orientation, x, y) for x in (0.0, size[0]) for y in (0.0, size[1])]
+        shift = (-min(x for x, _ in outline), -min(y for _, y in outline))
+    xs = [x + shift[0] + origin[0] for x, _ in corners]
+    ys = [y + shift[1] + origin[1] for _, y in corners]
+    return (min(xs), min(ys), max(xs), max(ys))
+
+
+def read_def(path, keep_wiring, supply_nets=()):
+    design = {"units": None, "vias": {}, "rules": {}, "masters": {}, "places": {}, "nets": {},
+              "special": {}, "pins": {}}
+    for section, text in def_statements(path):
+        if section is None:
+            match = re.match(r"UNITS DISTANCE MICRONS (\d+)", text)
+            if match:
+                design["units"] = int(match.group(1))
+        elif section == "COMPONENTS":
+            words = text.split()
+            if len(words) < 3 or words[0] != "-":
+                fail_input(path, f"component not read: {text[:80]}")
+            design["masters"][words[1]] = words[2]
+            match = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", text)
+            if match:
+                design["places"][words[1]] = (int(match.group(1)), int(match.group(2)), match.group(3))
+        elif section == "PINS":
+            read_def_pin(text, design, supply_nets, path)
+        elif section == "VIAS":
+            if design["units"] is None:
+                fail_input(path, "VIAS before UNITS")
+            read_def_via(text, design["vias"], design["units"], path)
+        elif section == "NONDEFAULTRULES":
+            read_def_rule(text, design["rules"], path)
+        elif section == "NETS":
+            read_def_net(text, design["nets"], keep_wiring, path)
+        elif section == "SPECIALNETS":
+            name = text.split()[1]
+            if name in supply_nets:
+                design["special"][name] = text
+    if design["units"] is None:
+        fail_input(path, "no UNITS DISTANCE MICRONS")
+    if not design["nets"]:
+        fail_input(path, "no NETS section")
+    return design
+
+
+def read_def_pin(text, design, supply_nets, path):
+    match = re.search(r"\+ NET (\S+)", text)
+    if not match or match.group(1) not in supply_nets:
+        return
+    units = design["units"]
+    boxes = design["pins"].setdefault(match.group(1), [])
+    for port in re.split(r"\+ PORT", text):
+        shapes = re.findall(r"\+ LAYER (\S+)(?: \+ MASK \d+)?(?: \+ SPACING \d+| \+ DESIGNRULEWIDTH \d+)? "
+                            r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", port)
+        if shapes and not place:
+            fail_input(path, f"pin of {match.group(1)} has no place")
+        for layer, *values in shapes:
+            x0, y0, x1, y1 = (int(value) / units for value in values)
+            boxes.append((layer, place_rect((x0, y0, x1, y1), place.group(3),
+                                            (int(place.group(1)) / units, int(place.group(2)) / units))))
+    if "+ POLYGON" in text:
+        fail_input(path, f"pin of {match.group(1)}: POLYGON not handled")
+
+
+def read_def_via(text, vias, units, path):
+    words = text.replace(";", " ").split()
+    name = words[1]
+    shapes = {}
+    if "+ VIARULE" in text:
+        def values(keyword, count):
+            if keyword not in words:
+                return None
+            position = words.index(keyword)
+            try:
+                return [int(value) / units for value in words[position + 1:position + 1 + count]]
+            except ValueError:
+                fail_input(path, f"via {name}: {keyword} not read")
+        try:
+            bottom, cut, top = words[words.index("LAYERS") + 1:words.index("LAYERS") + 4]
+        except ValueError:
+            fail_input(path, f"via {name} has no LAYERS")
+        size = values("CUTSIZE", 2)
+        spacing = values("CUTSPACING", 2)
+        enclosure = values("ENCLOSURE", 4)
+        if size is None or spacing is None or enclosure is None:
+            fail_input(path, f"via {name} lacks CUTSIZE, CUTSPACING or ENCLOSURE")
+        rows, columns = 1, 1
+        if "ROWCOL" in words:
+            position = words.index("ROWCOL")
+            rows, columns = int(words[position + 1]), int(words[position + 2])
+        if "PATTERN" in words:
+            fail_input(path, f"via {name}: cut PATTERN not handled")
+        origin = values("ORIGIN", 2) or [0.0, 0.0]
+        offset = values("OFFSET", 4) or [0.0, 0.0, 0.0, 0.0]
+        width = columns * size[0] + (columns - 1) * spacing[0]
+        height = rows * size[1] + (rows - 1) * spacing[1]
+        for layer, (x, y), (dx, dy) in ((bottom, enclosure[0:2], offset[0:2]), (top, enclosure[2:4], offset[2:4])):
+            center = (origin[0] + dx, origin[1] + dy)
+            shapes[layer] = [(center[0] - width / 2 - x, center[1] - height / 2 - y,
+                              center[0] + width / 2 + x, center[1] + height / 2 + y)]
+        shapes[cut] = []
+        for row in range(rows):
+            for column in range(columns):
+                left = origin[0] - width / 2 + column * (size[0] + spacing[0])
+                low = origin[1] - height / 2 + row * (size[1] + spacing[1])
+                shapes[cut].append((left, low, left + size[0], low + size[1]))
+    else:
+        for match in re.finditer(r"\+ RECT (\S+)(?: \+ MASK \d+)? \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text):
+            x0, y0, x1, y1 = (int(value) / units for value in match.groups()[1:])
+            shapes.setdefault(match.group(1), []).append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+        if "+ POLYGON" in text or not shapes:
+            fail_input(path, f"via {name} not read")
+    vias[name] = {"shapes": shapes}
+
+
+def read_def_rule(text, rules, path):
+    words = text.replace(";", " ").split()
+    name = words[1]
+    layers = {}
+    for match in re.finditer(r"\+ LAYER (\S+) WIDTH (\d+)((?: \w+ \d+)*)", text):
+        options = match.group(3).split()
+        settings = dict(zip(options[0::2], options[1::2]))
+        layers[match.group(1)] = {"width": int(match.group(2)),
+                                  "spacing": int(settings["SPACING"]) if "SPACING" in settings else None}
+    if "+ LAYER" in text and not layers:
+        fail_input(path, f"rule {name} not read")
+    rules[name] = layers
+
+
+def read_def_net(text, nets, keep_wiring, path):
+    cut = len(text)
+    for keyword in WIRING_KEYWORDS:
+        position = text.find(f"+ {keyword} ")
+        if position >= 0:
+            cut = min(cut, position)
+    header = text[:cut]
+    words = header.split()
+    if len(words) < 2 or words[0] != "-":
+        fail_input(path, f"net not read: {text[:80]}")
+    name = words[1]
+    pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", header)
+    rule = None
+    use = None
+    for index, word in enumerate(words[:-1]):
+        if word == "+" and words[index + 1] == "NONDEFAULTRULE":
+            rule = words[index + 2]
+        elif word == "+" and words[index + 1] == "USE":
+            use = words[index + 2]
+    net = {"pins": pins, "rule": rule, "use": use, "wiring": None}
+    if keep_wiring(name, rule, use):
+        net["wiring"] = text[cut:]
+    nets[name] = net
+
+
+def parse_wiring(text, path, net_name):
+    """Wire segments of a net as (layer, taper, start, end), a patch as a segment of no length."""
+    tokens = text.replace(";", " ").split()
+    segments = []
+    index = 0
+    layer = None
+    taper = None
+    previous = None
+    while index < len(tokens):
+        token = tokens[index]
+        if token == "+":
+            keyword = tokens[index + 1] if index + 1 < len(tokens) else ""
+            if keyword in WIRING_KEYWORDS:
+                index += 2
+                layer, taper, previous, index = wiring_start(tokens, index, path, net_name)
+                continue
+            # Skip other net attributes
+            index += 2
+            while index < len(tokens) and tokens[index] != "+":
+                index += 1
+            layer = None
+            continue
+        if layer is None:
+            fail_input(path, f"net {net_name}: wiring not read at '{token}'")
+        if token == "NEW":
+            layer, taper, previous, index = wiring_start(tokens, index + 1, path, net_name)
+            continue
+        if token == "(":
+            point, index = wiring_point(tokens, index, previous, path, net_name)
+            if previous is not None:
+                segments.append((layer, taper, previous, point))
+            previous = point
+            continue
+        if token == "MASK":
+            index += 2
+            continue
+        if token == "RECT":
+            if tokens[index + 1] != "(" or tokens[index + 6] != ")":
+                fail_input(path, f"net {net_name}: RECT not read")
+            segments.append((layer, taper, previous, previous))
+            index += 7
+            continue
+        if token == "VIRTUAL":
+            point, index = wiring_point(tokens, index + 1, previous, path, net_name)
+            previous = point
+            continue
+        if re.fullmatch(r"-?\d+", token):
+            fail_input(path, f"net {net_name}: stray number '{token}' in its wiring")
+        if previous is None:
+            fail_input(path, f"net {net_name}: via {token} before any point")
+        index += 1
+        if index < len(tokens) and tokens[index] in ORIENTATIONS:
+            index += 1
+    return segments
+
+
+def wiring_start(tokens, index, path, net_name):
+    if index >= len(tokens):
+        fail_input(path, f"net {net_name}: wiring ends early")
+    layer = tokens[index]
+    index += 1
+    taper = None
+    if index < len(tokens) and tokens[index] == "TAPER":
+        taper = "TAPER"
+        index += 1
+    elif index < len(tokens) and tokens[index] == "TAPERRULE":
+        taper = tokens[index + 1]
+        index += 2
+    if index < len(tokens) and tokens[index] == "STYLE":
+        index += 2
+    if index >= len(tokens) or tokens[index] != "(":
+        fail_input(path, f"net {net_name}: no first point on {layer}")
+    point, index = wiring_point(tokens, index, None, path, net_name)
+    return layer, taper, point, index
+
+
+def wiring_point(tokens, index, previous, path, net_name):
+    try:
+        close = tokens.index(")", index)
+    except ValueError:
+        fail_input(path, f"net {net_name}: point not closed")
+    values = tokens[index + 1:close]
+    if len(values) not in (2, 3):
+        fail_input(path, f"net {net_name}: point not read: {' '.join(values)}")
+    coordinates = []
+    for axis, value in enumerate(values[:2]):
+        if value == "*":
+            if previous is None:
+                fail_input(path, f"net {net_name}: '*' with no point before")
+            coordinates.append(previous[axis])
+        elif re.fullmatch(r"-?\d+", value):
+            coordinates.append(int(value))
+        else:
+            fail_input(path, f"net {net_name}: point not read: {' '.join(values)}")
+    return tuple(coordinates), close + 1
+
+
+# Clock trunks
+
+def trunk_nets(design, masters, repeaters, clock, failures):
+    """Nets from a clock port through single repeaters to the first branching net."""
+    nets = design["nets"]
+    port_net = None
+    for name, net in nets.items():
+        if ("PIN", clock) in net["pins"]:
+            port_net = name
+            break
+    if port_net is None:
+        failures.append(f"clock port {clock} is on no net")
+        return []
+    trunk = []
+    net_name = port_net
+    while True:
+        trunk.append(net_name)
+        loads = []
+        for instance, pin in nets[net_name]["pins"]:
+            if instance == "PIN":
+                continue
+            master_name = design["masters"].get(instance)
+            master = masters.get(master_name)
+            if master is None or pin not in master["pins"]:
+                failures.append(f"{instance}/{pin} on {net_name}: cell {master_name} or its pin is in no LEF")
+                return trunk
+            if master["pins"][pin] == "INPUT" and "ANTENNACELL" not in master["class"]:
+                loads.append((instance, master_name))
+        if len(loads) != 1 or loads[0][1] not in repeaters:
+            return trunk
+        instance, master_name = loads[0]
+        output = repeaters[master_name][1]
+        following = design["outputs"].get((instance, output))
+        if following is None or following in trunk:
+            return trunk
+        net_name = following
+
+
+def taper_runs(segments):
+    """Connected TAPER wires with their length in DEF units and a point of each."""
+    parent = {}
+
+    def root(point):
+        parent.setdefault(point, point)
+        while parent[point] != point:
+            parent[point] = parent[parent[point]]
+            point = parent[point]
+        return point
+
+    tapered = [segment for segment in segments if segment[1] == "TAPER"]
+    for _, _, start, end in tapered:
+        parent[root(start)] = root(end)
+    runs = {}
+    for layer, _, start, end in tapered:
+        length = abs(end[0] - start[0]) + abs(end[1] - start[1])
+        run = runs.setdefault(root(start), {"length": 0, "point": start, "layers": set()})
+        run["length"] += length
+        run["layers"].add(layer)
+    return list(runs.values())
+
+
+def check_trunks(design, layers, masters, repeaters, args):
+    failures = []
+    units = design["units"]
+    rule = design["rules"].get(args.trunk_rule)
+    if rule is None:
+        failures.append(f"the DEF has no non-default rule {args.trunk_rule}")
+        return failures
+
+    # Find the output net of each repeater
+    design["outputs"] = {}
+    for net_name, net in design["nets"].items():
+        for instance, pin in net["pins"]:
+            master_name = design["masters"].get(instance)
+            if master_name in repeaters and repeaters[master_name][1] == pin:
+                design["outputs"][(instance, pin)] = net_name
+
+    # Compare the rule with the layer defaults
+    print(f"trunks: rule {args.trunk_rule}")
+    for layer_name, setting in rule.items():
+        layer = layers.get(layer_name)
+        if layer is None or layer["width"] is None or layer["spacing"] is None:
+            failures.append(f"rule {args.trunk_rule}: layer {layer_name} has no width or spacing in the technology LEF")
+            continue
+        width = setting["width"] / units
+        spacing = setting["spacing"] / units if setting["spacing"] is not None else 0.0
+        setting["width_ratio"] = width / layer["width"]
+        setting["spacing_ratio"] = spacing / layer["spacing"]
+        print(f"trunks:   {layer_name:10s} width {width:.3f} um ({setting['width_ratio']:.2f}x), "
+              f"spacing {spacing:.3f} um ({setting['spacing_ratio']:.2f}x)")
+
+    for clock in args.clocks:
+        failed_before = len(failures)
+        trunk = trunk_nets(design, masters, repeaters, clock, failures)
+        used = set()
+        longest = None
+        for net_name in trunk:
+            net = design["nets"][net_name]
+            if net["rule"] != args.trunk_rule:
+                failures.append(f"trunk net {net_name} of {clock} has rule {net['rule'] or 'none'}, "
+                                f"not {args.trunk_rule}")
+                continue
+            if not net["wiring"]:
+                failures.append(f"trunk net {net_name} of {clock} has no wires")
+                continue
+            segments = parse_wiring(net["wiring"], args.def_file, net_name)
+            for layer_name, taper, _, _ in segments:
+                used.add(layer_name)
+                if taper not in (None, "TAPER", args.trunk_rule):
+                    failures.append(f"trunk net {net_name} of {clock} has wires on {layer_name} under rule {taper}")
+            for run in taper_runs(segments):
+                if longest is None or run["length"] > longest[0]["length"]:
+                    longest = (run, net_name)
+                if run["length"] / units > args.taper_limit:
+                    x, y = run["point"]
+                    failures.append(
+                        f"trunk net {net_name} of {clock} runs {run['length'] / units:.2f} um at default width "
+                        f"(TAPER) on {'/'.join(sorted(run['layers']))} near ({x / units:.2f}, {y / units:.2f}), "
+                        f"over {args.taper_limit} um")
+        for layer_name in sorted(used, key=lambda name: layers.get(name, {}).get("order", 0)):
+            setting = rule.get(layer_name)
+            if setting is None:
+                failures.append(f"trunk of {clock} routes on {layer_name}, which rule {args.trunk_rule} does not give")
+            elif "width_ratio" in setting and (setting["width_ratio"] < args.trunk_factor - 1e-9
+                                               or setting["spacing_ratio"] < args.trunk_factor - 1e-9):
+                failures.append(f"rule {args.trunk_rule} on {layer_name}, used by the trunk of {clock}, is "
+                                f"{setting['width_ratio']:.2f}x wide and {setting['spacing_ratio']:.2f}x spaced, "
+                                f"under {args.trunk_factor}x")
+        taper_text = "no TAPER wire"
+        if longest is not None:
+            run, net_name = longest
+            x, y = run["point"]
+            taper_text = (f"longest TAPER run {run['length'] / units:.2f} um on {net_name} "
+                          f"near ({x / units:.2f}, {y / units:.2f})")
+        print(f"trunks: {clock}: {len(trunk)} nets to {trunk[-1] if trunk else '-'}, layers "
+              f"{', '.join(sorted(used)) or 'none'}, {taper_text}")
+        for message in failures[failed_before:]:
+            print(f"trunks: FAIL {message}")
+    return failures
+
+
+# Supply wiring
+
+def parse_special(text, units, path):
+    """Wires (layer, width, start, end) and vias (name, point) of a special net, in um."""
+    tokens = text.replace(";", " ").split()
+    net_name = tokens[1]
+    wires = []
+    vias = []
+    index = 2
+    layer = None
+    width = None
+    previous = None
+
+    def point_at(index):
+        close = tokens.index(")", index)
+        values = tokens[index + 1:close]
+        if len(values) not in (2, 3):
+            fail_input(path, f"special net {net_name}: point not read: {' '.join(values)}")
+        coordinates = []
+        for axis, value in enumerate(values[:2]):
+            if value == "*" and previous is not None:
+                coordinates.append(previous[axis])
+            elif re.fullmatch(r"-?\d+", value):
+                coordinates.append(int(value) / units)
+            else:
+                fail_input(path, f"special net {net_name}: point not read: {' '.join(values)}")
+        return tuple(coordinates), close + 1
+
+    while index < len(tokens):
+        token = tokens[index]
+        if token == "+":
+            keyword = tokens[index + 1] if index + 1 < len(tokens) else ""
+            if keyword in ("ROUTED", "FIXED", "COVER", "SHIELD"):
+                # Leave the index on the word before the layer, as at NEW
+                index += 2 if keyword == "SHIELD" else 1
+                token = "NEW"
+            elif keyword in ("SHAPE", "STYLE", "MASK") and layer is not None:
+                index += 3
+                continue
+            elif keyword in ("RECT", "POLYGON", "VIA"):
+                fail_input(path, f"special net {net_name}: + {keyword} not handled")
+            else:
+                index += 2
+                while index < len(tokens) and tokens[index] != "+":
+                    index += 1
+                layer = None
+                continue
+        elif token == "(" and layer is None:
+            # Skip the connections of the header
+            index = tokens.index(")", index) + 1
+            continue
+        if token == "NEW":
+            if index + 2 >= len(tokens) or not re.fullmatch(r"\d+", tokens[index + 2]):
+                fail_input(path, f"special net {net_name}: wiring not read near {' '.join(tokens[index:index + 4])}")
+            layer = tokens[index + 1]
+            width = int(tokens[index + 2]) / units
+            previous = None
+            index += 3
+            continue
+        if layer is None:
+            fail_input(path, f"special net {net_name}: '{token}' outside any wiring")
+        if token == "(":
+            point, index = point_at(index)
+            if previous is not None:
+                wires.append((layer, width, previous, point))
+            previous = point
+        elif token == "MASK":
+            index += 2
+        elif re.fullmatch(r"-?\d+", token):
+            fail_input(path, f"special net {net_name}: stray number '{token}'")
+        else:
+            if previous is None:
+                fail_input(path, f"special net {net_name}: via {token} before any point")
+            index += 1
+            if index < len(tokens) and tokens[index] in ORIENTATIONS:
+                index += 1
+            repeat = (1, 1, 0.0, 0.0)
+            if index < len(tokens) and tokens[index] == "DO":
+                try:
+                    repeat = (int(tokens[index + 1]), int(tokens[index + 3]),
+                              int(tokens[index + 5]) / units, int(tokens[index + 6]) / units)
+                except (ValueError, IndexError):
+                    fail_input(path, f"special net {net_name}: via array not read")
+                index += 7
+            for column in range(repeat[0]):
+                for row in range(repeat[1]):
+                    vias.append((token, (previous[0] + column * repeat[2], previous[1] + row * repeat[3])))
+    if not wires:
+        fail_input(path, f"special net {net_name} has no wires")
+    return wires, vias
+
+
+class ShapeIndex:
+    """Rectangles by layer, found by the points they contain."""
+
+    def __init__(self, bucket=20.0):
+        self.bucket = bucket
+        self.cells = {}
+
+    def add(self, layer, rect, item):
+        step = self.bucket
+        for i in range(math.floor(rect[0] / step), math.floor(rect[2] / step) + 1):
+            for j in range(math.floor(rect[1] / step), math.floor(rect[3] / step) + 1):
+                self.cells.setdefault((layer, i, j), []).append((rect, item))
+
+    def find(self, layer, point, margin=1e-4):
+        key = (layer, math.floor(point[0] / self.bucket), math.floor(point[1] / self.bucket))
+        return [item for rect, item in self.cells.get(key, ())
+                if rect[0] - margin <= point[0] <= rect[2] + margin
+                and rect[1] - margin <= point[1] <= rect[3] + margin]
+
+
+def supply_shapes(design, layers, vias, masters, net, path):
+    """Metal shapes of a supply net and its via instances by cut layer."""
+    wires, placed_vias = parse_special(design["special"][net], design["units"], path)
+    metal = ShapeIndex()
+    cuts = ShapeIndex()
+    for layer, width, start, end in wires:
+        half = width / 2
+        if start[1] == end[1]:
+            direction = "H"
+        elif start[0] == end[0]:
+            direction = "V"
+        else:
+            fail_input(path, f"special net {net}: wire on {layer} is not straight")
+        rect = (min(start[0], end[0]) - half, min(start[1], end[1]) - half,
+                max(start[0], end[0]) + half, max(start[1], end[1]) + half)
+        metal.add(layer, rect, ("wire", width, direction, rect))
+    for name, (x, y) in placed_vias:
+        via = vias.get(name)
+        if via is None:
+            fail_input(path, f"special net {net}: via {name} is in no LEF or DEF")
+        cut_count = {layer: len(rects) for layer, rects in via["shapes"].items()
+                     if layers.get(layer, {}).get("type") == "CUT"}
+        if len(cut_count) != 1:
+            fail_input(path, f"via {name} has {len(cut_count)} cut layers")
+        cut_layer, count = next(iter(cut_count.items()))
+        boxes = []
+        for layer, rects in via["shapes"].items():
+            for rect in rects:
+                placed = (rect[0] + x, rect[1] + y, rect[2] + x, rect[3] + y)
+                if layer != cut_layer:
+                    metal.add(layer, placed, ("via", None, None, placed))
+                boxes.append(placed)
+        box = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+        record = {"name": name, "point": (x, y), "cuts": count, "current": 0.0, "rows": 0}
+        cuts.add(cut_layer, box, record)
+    # Add the supply pins of macros, and keep those of cells, which the solver links to the rails
+    header = design["special"][net].split(" + ")[0]
+    connected = re.findall(r"\( (\S+) (\S+) \)", header)
+    macros = 0
+    cells = ShapeIndex()
+    for instance, (x, y, orientation) in design["places"].items():
+        master = masters.get(design["masters"][instance])
+        if master is None or not master["supply"]:
+            continue
+        if master["size"] is None:
+            fail_input(path, f"cell {design['masters'][instance]} has no SIZE in its LEF")
+        origin = (x / design["units"], y / design["units"])
+        pins = [(layer, place_rect(rect, orientation, origin, master["size"]))
+                for pin, layer, *rect in master["supply"] if ("*", pin) in connected or (instance, pin) in connected]
+        if master["class"].startswith("BLOCK"):
+            macros += 1
+            for layer, placed in pins:
+                metal.add(layer, placed, ("pin", None, None, placed))
+        elif pins:
+            outline = place_rect((0.0, 0.0, *master["size"]), orientation, origin, master["size"])
+            cells.add("cell", outline, (instance, tuple(pins)))
+    return metal, cuts, cells, len(wires), len(placed_vias), macros
+
+
+# Current density
+
+CURRENT_HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
+                  "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
+VOLTAGE_HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
+
+
+def read_rows(path, header):
+    try:
+        file = open(path, newline="")
+    except OSError as error:
+        fail_input(path, f"not readable ({error.strerror})")
+    with file:
+        reader = csv.reader(file)
+        first = next(reader, None)
+        if first is None or [field.strip() for field in first] != header:
+            fail_input(path, f"unexpected header {first}")
+        for row in reader:
+            if len(row) != len(header):
+                fail_input(path, f"line {reader.line_num} not read: {','.join(row)}")
+            yield reader.line_num, row
+
+
+def cut_layers(layers):
+    """Cut layer between each pair of adjacent routing layers."""
+    ordered = sorted(layers.items(), key=lambda item: item[1]["order"])
+    between = {}
+    routing = [(name, layer["order"]) for name, layer in ordered if layer["type"] == "ROUTING"]
+    for (lower, low), (upper, high) in zip(routing, routing[1:]):
+        cuts = [name for name, layer in ordered if layer["type"] == "CUT" and low < layer["order"] < high]
+        if len(cuts) == 1:
+            between[(lower, upper)] = between[(upper, lower)] = cuts[0]
+    return between
+
+
+def row_width(metal, layer, start, end):
+    """Width across the current of a grid segment and what gave it, or None off the grid."""
+    at_start = metal.find(layer, start)
+    at_end = metal.find(layer, end)
+    if not at_start or not at_end:
+        return None, "off the grid"
+    found = [item for item in at_start if item in at_end]
+    horizontal = start[1] == end[1]
+    vertical = start[0] == end[0]
+    along = [width for kind, width, direction, _ in found
+             if kind == "wire" and ((horizontal and direction == "H") or (vertical and direction == "V"))]
+    if along:
+        return min(along), "wire"
+
+    # Take the narrowest shape under either end where no wire holds both, if shapes cover the whole segment
+    if not found:
+        for step in (0.25, 0.5, 0.75):
+            point = (start[0] + step * (end[0] - start[0]), start[1] + step * (end[1] - start[1]))
+            if not metal.find(layer, point):
+                return None, "gap"
+    extents = []
+    for _, _, _, rect in found or at_start + at_end:
+        if horizontal:
+            extents.append(rect[3] - rect[1])
+        elif vertical:
+            extents.append(rect[2] - rect[0])
+        else:
+            extents.append(min(rect[2] - rect[0], rect[3] - rect[1]))
+    return min(extents), "shape"
+
+
+def on_cell_pin(cells, layer, point, margin=1e-4):
+    for instance, pins in cells.find("cell", point):
+        for pin_layer, rect in pins:
+            if pin_layer == layer and rect[0] - margin <= point[0] <= rect[2] + margin \
+                    and rect[1] - margin <= point[1] <= rect[3] + margin:
+                return instance
+    return None
+
+
+def check_currents(net, path, metal, cuts, cells, layers, feed_boxes, args):
+    failures = []
+    between = cut_layers(layers)
+    worst = {}
+    counts = {"wire": 0, "shape": 0, "minimum": 0, "cell link": 0, "via": 0, "lone via": 0}
+    links = [0.0, None, None]
+    feed_current = 0.0
+    rows = 0
+
+    def judge(key, ratio, text):
+        if key not in worst or ratio > worst[key][0]:
+            worst[key] = (ratio, text)
+
+    for line, row in read_rows(path, CURRENT_HEADER):
+        try:
+            start = (float(row[1]), float(row[2]))
+            end = (float(row[4]), float(row[5]))
+            current = abs(float(row[6]))
+        except ValueError:
+            fail_input(path, f"line {line} not read: {','.join(row)}")
+        rows += 1
+        lower, upper = row[0], row[3]
+        if lower not in layers or upper not in layers:
+            fail_input(path, f"line {line}: unknown layer in {','.join(row)}")
+        scaled = current * 1000 * args.scale
+
+        # Sum the current that leaves the feed shapes
+        inside = [any(layer == node_layer and box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
+                      for layer, box in feed_boxes)
+                  for node_layer, point in ((lower, start), (upper, end))]
+        if inside[0] != inside[1]:
+            feed_current += current
+
+        if lower == upper:
+            width, source = row_width(metal, lower, start, end)
+            if source == "gap":
+                width, source = layers[lower]["width"], "minimum"
+            elif width is None:
+                # Leave out the links from the rails into the cells' own supply pins
+                off_grid = [point for point in (start, end) if not metal.find(lower, point)]
+                ends = [on_cell_pin(cells, lower, point) for point in off_grid]
+                if all(ends):
+                    counts["cell link"] += 1
+                    if current > links[0]:
+                        links[:] = [current, ends[0], off_grid[0]]
+                    continue
+                width, source = layers[lower]["width"], "minimum"
+            counts[source] += 1
+            density = layers[lower]["dc"]
+            if density is None or width is None:
+                fail_input(args.tech_lef, f"{lower} has no DCCURRENTDENSITY or WIDTH")
+            ratio = scaled / (density * width * args.density_fraction)
+            middle = ((start[0] + end[0]) / 2, (start[1] + end[1]) / 2)
+            judge(lower, ratio, f"{lower} segment at ({middle[0]:.2f}, {middle[1]:.2f}), "
+                                f"{scaled:.3f} mA over {width:.2f} um ({source})")
+            continue
+
+        cut = between.get((lower, upper))
+        if cut is None:
+            fail_input(path, f"line {line}: {lower} and {upper} are not adjacent")
+        if layers[cut]["dc"] is None:
+            fail_input(args.tech_lef, f"{cut} has no DCCURRENTDENSITY")
+        # Look also where the lines through the two nodes cross, as the solver may move via nodes off the via
+        corners = (start, end, (start[0], end[1]), (end[0], start[1]))
+        found = {id(record): record for point in corners for record in cuts.find(cut, point)}
+        if not found:
+            # Take a via row on no via of the DEF as one cut
+            counts["lone via"] += 1
+            ratio = scaled / (layers[cut]["dc"] * args.density_fraction)
+            judge(cut, ratio, f"{cut} cut at ({start[0]:.2f}, {start[1]:.2f}), not on a DEF via, "
+                              f"{scaled:.3f} mA as one cut")
+            continue
+        middle = ((start[0] + end[0]) / 2, (start[1] + end[1]) / 2)
+        record = min(found.values(),
+                     key=lambda item: abs(item["point"][0] - middle[0]) + abs(item["point"][1] - middle[1]))
+        record["current"] += current
+        record["rows"] += 1
+        record["cut"] = cut
+
+    # Share the current of each via evenly among its cuts
+    for items in cuts.cells.values():
+        for _, record in items:
+            if record["rows"] and not record.get("judged"):
+                record["judged"] = True
+                counts["via"] += 1
+                per_cut = record["current"] * 1000 * args.scale / record["cuts"]
+                ratio = per_cut / (layers[record["cut"]]["dc"] * args.density_fraction)
+                x, y = record["point"]
+                judge(record["cut"], ratio, f"{record['name']} at ({x:.2f}, {y:.2f}), "
+                                            f"{per_cut:.4f} mA a cut over {record['cuts']} cuts")
+
+    print(f"em: {net}: {counts['wire']} segments on wires, {counts['shape']} on via or macro pin metal, "
+          f"{counts['minimum']} on nothing (taken at minimum width), {counts['via']} vias, "
+          f"{counts['lone via']} via rows on no via (taken as one cut)")
+    if links[1] is not None:
+        print(f"em: {net}: {counts['cell link']} links into cell supply pins left out, the largest "
+              f"{links[0] * 1000:.3f} mA into {links[1]} at ({links[2][0]:.2f}, {links[2][1]:.2f})")
+    for layer in sorted(worst, key=lambda name: layers[name]["order"]):
+        ratio, text = worst[layer]
+        verdict = "FAIL" if ratio > 1.0 else "ok"
+        print(f"em: {net}: {layer:10s} {ratio:6.3f} of the limit, {text} {verdict}")
+        if ratio > 1.0:
+            failures.append(f"{net} {text}: {ratio:.3f} of the limit")
+
+    # A DEF other than the one the solver read leaves many rows on no shape
+    strays = counts["minimum"] + counts["lone via"]
+    if strays > 0.01 * rows:
+        failures.append(f"{net}: {strays} of {rows} rows lie on no wire or via of the DEF, "
+                        f"so the DEF is not the one of the ir files")
+    if worst:
+        layer = max(worst, key=lambda name: worst[name][0])
+        print(f"em: {net}: worst {worst[layer][1]}, {worst[layer][0]:.3f} of the limit")
+    else:
+        failures.append(f"{net}: {path} holds no segment")
+    return failures, feed_current
+
+
+# IR drop
+
+def check_drop(net, path, feed_voltage, ground, supply, args):
+    worst = None
+    for line, row in read_rows(path, VOLTAGE_HEADER):
+        try:
+            voltage = float(row[5])
+            point = (float(row[3]), float(row[4]))
+        except ValueError:
+            fail_input(path, f"line {line} not read: {','.join(row)}")
+        drop = voltage - feed_voltage if ground else feed_voltage - voltage
+        if worst is None or drop > worst[0]:
+            worst = (drop, f"{row[0]}/{row[1]}", point)
+    if worst is None:
+        return [f"{net}: {path} holds no pin"]
+    drop, pin, point = worst
+    scaled = drop * args.scale
+    percent = scaled / supply * 100
+    verdict = "FAIL" if percent > args.drop_limit else "ok"
+    print(f"ir: {net}: worst drop {drop * 1000:.2f} mV at peak load, {scaled * 1000:.2f} mV at {args.scale} x, "
+          f"{percent:.2f} % of {supply:.2f} V (at most {args.drop_limit} %), at {pin} "
+          f"({point[0]:.2f}, {point[1]:.2f}) {verdict}")
+    if percent > args.drop_limit:
+        return [f"{net} drop {scaled * 1000:.2f} mV, {percent:.2f} % at {args.scale} x peak, over {args.drop_limit} %"]
+    return []
+
+
+def read_report(path):
+    try:
+        with open(path) as file:
+            report = json.load(file)
+    except OSError as error:
+        fail_input(path, f"not readable ({error.strerror})")
+    except json.JSONDecodeError as error:
+        fail_input(path, f"not JSON ({error})")
+    figures = report.get("figures", {})
+    if not isinstance(figures.get("power_mw"), (int, float)) or figures["power_mw"] <= 0:
+        fail_input(path, "no power_mw figure: the power check gave no figure")
+    power = float(figures["power_mw"])
+
+    # Take the supply from the corner of the power check, checked against the ir figures
+    supply = None
+    corner = None
+    for item in report.get("checks", {}).get("power", {}).get("items", []):
+        match = re.search(r"corner (\S*?(\d+)p(\d+)V\S*)", item.get("text", ""))
+        if item.get("name") == "total" and match:
+            corner = match.group(1)
+            supply = float(f"{match.group(2)}.{match.group(3)}")
+    millivolts, percent = figures.get("ir_drop_mv"), figures.get("ir_drop_pct")
+    if not isinstance(millivolts, (int, float)) or not isinstance(percent, (int, float)) or percent <= 0:
+        fail_input(path, "no ir_drop_mv and ir_drop_pct figures: the ir check gave no figure")
+    implied = millivolts / percent / 10
+    if supply is None:
+        fail_input(path, "the power check names no corner with a voltage")
+    if abs(implied - supply) > 0.01 * supply:
+        fail_input(path, f"corner {corner} gives {supply} V, but the ir figures imply {implied:.3f} V")
+    return power, supply, corner
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Judge supply current density and static IR drop at a multiple of peak-load power, "
+                    "from the sign-off ir files, and the width and spacing of the clock trunks in the DEF.")
+    parser.add_argument("--signoff", required=True, help="sign-off output folder with report.json and ir/")
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
+    parser.add_argument("--tech-lef", required=True, help="technology LEF of the layout")
+    parser.add_argument("--cell-lef", nargs="+", required=True, help="LEF of the cells and macros")
+    parser.add_argument("--liberty", nargs="+", required=True, help="Liberty of the cells, for buffers and inverters")
+    parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
+    parser.add_argument("--clocks", nargs="+", default=["clk", "s_axi_aclk", "jtag_tck"])
+    parser.add_argument("--trunk-rule", default="clock_trunk")
+    parser.add_argument("--trunk-factor", type=float, default=2.0)
+    parser.add_argument("--taper-limit", type=float, default=3.78,
+                        help="longest run of a trunk at default width at a pin, um")
+    parser.add_argument("--scale", type=float, default=1.25, help="multiple of the peak-load power")
+    parser.add_argument("--density-fraction", type=float, default=0.42,
+                        help="allowed fraction of the LEF DC current limit")
+    parser.add_argument("--drop-limit", type=float, default=2.0, help="percent of the supply")
+    parser.add_argument("--power-tolerance", type=float, default=2.0,
+                        help="percent between the feed current times the supply and the power figure")
+    args = parser.parse_args()
+
+    failures = []
+    try:
+        # Read the power figure and the supply
+        power, supply, corner = read_report(f"{args.signoff}/report.json")
+        print(f"em: peak-load power {power:.2f} mW at corner {corner} ({supply:.2f} V), "
+              f"judged at {args.scale} x = {power * args.scale:.2f} mW")
+        print(f"em: limits {args.density_fraction:.2f} of the DC current density of {args.tech_lef}, "
+              f"drop {args.drop_limit} % of the supply")
+
+        # Read the layout
+        layers, vias = read_tech_lef(args.tech_lef)
+        masters = read_cell_lefs(args.cell_lef)
+        repeaters = read_repeaters(args.liberty)
+        design = read_def(args.def_file, lambda name, rule, use: rule is not None or use == "CLOCK", args.nets)
+        vias.update(design["vias"])
+        print(f"em: read {args.def_file}: {len(design['masters'])} components, {len(design['nets'])} nets")
+        for name, layer in sorted(layers.items(), key=lambda item: item[1]["order"]):
+            if layer["dc"] is not None:
+                unit = "mA a cut" if layer["type"] == "CUT" else "mA/um"
+                print(f"em:   {name:10s} DC limit {layer['dc']:g} {unit}, "
+                      f"allowed {layer['dc'] * args.density_fraction:.3f}")
+
+        for net in args.nets:
+            if net not in design["special"]:
+                failures.append(f"the DEF has no special net {net}")
+                continue
+            ground = "+ USE GROUND" in design["special"][net]
+            if not ground and "+ USE POWER" not in design["special"][net]:
+                fail_input(args.def_file, f"special net {net} is neither POWER nor GROUND")
+            metal, cuts, cells, wire_count, via_count, macros = supply_shapes(design, layers, vias, masters, net,
+                                                                             args.def_file)
+            print(f"em: {net}: {wire_count} wires, {via_count} vias and the supply pins of {macros} macros in the DEF")
+
+            # Check current density
+            pins = design["pins"].get(net, [])
+            if not pins:
+                fail_input(args.def_file, f"{net} has no block pin to feed it")
+            top = max((layer for layer, _ in pins), key=lambda name: layers[name]["order"])
+            feed_boxes = [(layer, box) for layer, box in pins if layer == top]
+            net_failures, feed = check_currents(net, f"{args.signoff}/ir/{net}.current.csv", metal, cuts, cells,
+                                                layers, feed_boxes, args)
+            failures += net_failures
+            feed_power = feed * supply * 1000
+            gap = abs(feed_power - power) / power * 100
+            verdict = "FAIL" if gap > args.power_tolerance else "ok"
+            print(f"em: {net}: {feed * 1000:.2f} mA leaves its {len(feed_boxes)} pin shapes on {top}, "
+                  f"{feed_power:.2f} mW at {supply:.2f} V, {gap:.2f} % from the power figure {verdict}")
+            if gap > args.power_tolerance:
+                failures.append(f"{net}: the feed current gives {feed_power:.2f} mW, not the {power:.2f} mW "
+                                f"of the power check, so the scale is unknown")
+
+            # Check IR drop
+            failures += check_drop(net, f"{args.signoff}/ir/{net}.voltage.csv", 0.0 if ground else supply,
+                                   ground, supply, args)
+
+        # Check the clock trunks
+        failures += check_trunks(design, layers, masters, repeaters, args)
+    except InputError as error:
+        failures.append(f"cannot run: {error}")
+    except OSError as error:
+        failures.append(f"cannot run: {error}")
+
+    for failure in failures:
+        print(f"em: FAIL {failure}")
+    print("em: FAIL" if failures else "em: PASS")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
