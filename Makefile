@@ -22,7 +22,7 @@ SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 # Stage inputs. Layout scripts exclude the reports and the picture, and the
 # stages after placement have stamps of their own.
 CTS_FILES = flow/route.mk flow/corner_rc.tcl $(wildcard flow/clock_*.tcl)
-ROUTE_FILES = $(wildcard flow/route_*.tcl)
+ROUTE_FILES = $(wildcard flow/route_*.tcl) scripts/scale_rcx.py
 FINAL_FILES = $(wildcard flow/final_*.tcl)
 LAYOUT_FILES = $(filter-out flow/report_placed.tcl flow/picture.tcl $(CTS_FILES) $(ROUTE_FILES) $(FINAL_FILES), \
                  $(wildcard flow/*.tcl)) \
@@ -79,8 +79,16 @@ place: pnr-place
 cts: pnr-place $(PNR_RESULTS)/cleared-cts
 	$(PNR_MAKE) cts
 
-route: cts $(PNR_RESULTS)/cleared-route
+# Extraction rules with the slow corner's capacitance, which sign-off takes
+# as 1.12 times the kit's nominal rules. The routed repair extracts with them.
+ROUTED_RCX_RULES = $(BUILD_DIR)/rcx/slow.rules
+$(ROUTED_RCX_RULES): scripts/scale_rcx.py
+	mkdir -p $(@D)
+	python3 scripts/scale_rcx.py --factor 1.12 $(PLATFORM_DIR)/rcx_patterns.rules $@
+
+route: cts $(PNR_RESULTS)/cleared-route $(ROUTED_RCX_RULES)
 	$(PNR_MAKE) route
+
 
 final: route $(PNR_RESULTS)/cleared-final
 	$(PNR_MAKE) finish

@@ -30,16 +30,32 @@ proc clock_register_mean {clock} {
 estimate_parasitics -placement
 set core_mean [clock_register_mean clk]
 set axi_mean [clock_register_mean s_axi_aclk]
-set port_net [get_nets -of_objects [get_ports s_axi_aclk]]
+# Lengthen the chain behind the port buffer, which is kept from repair
+# and so must be released while a buffer goes in after it
+set port_net [[[ord::get_db_block] findBTerm s_axi_aclk] getNet]
+set port_buffer ""
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set port_buffer [$iterm getInst]
+    foreach output [$port_buffer getITerms] {
+      if {[$output isOutputSignal]} {
+        set port_net [$output getNet]
+      }
+    }
+  }
+}
+set port_net [get_nets [$port_net getName]]
 set added 0
 while {$axi_mean < $core_mean - $tolerance} {
   if {$added >= 20} {
     utl::error FLW 986 [format "clock match: s_axi_aclk still %.3f ns early after %d more buffers" \
       [expr {$core_mean - $axi_mean}] $added]
   }
+  unset_dont_touch [sta::db_inst_to_sta $port_buffer]
   set buffer [insert_buffer -net $port_net -buffer_cell $::env(CLOCK_MATCH_CELL) \
     -buffer_name s_axi_aclk_delay -net_name s_axi_aclk_delay]
   set_dont_touch $buffer
+  set_dont_touch [sta::db_inst_to_sta $port_buffer]
   incr added
   estimate_parasitics -placement
   set axi_mean [clock_register_mean s_axi_aclk]

@@ -78,5 +78,21 @@ for {set count 0} {$count < $::env(CLOCK_MATCH_BUFFERS)} {incr count} {
     -buffer_name s_axi_aclk_delay -net_name s_axi_aclk_delay]
   set_dont_touch $buffer
 }
-detailed_placement
 utl::info FLW 983 "clock prepare: $count $::env(CLOCK_MATCH_CELL) at the s_axi_aclk root"
+
+# Buffer the west-edge clock ports beside their pins. The router leaves the
+# wire from a pin at default width, and from these two ports it ran 8 to
+# 14 um along the edge before the trunk's wide rule took over.
+set core [$block getCoreArea]
+foreach clock $::env(CLOCK_PORT_BUFFERED) {
+  set port_net [get_nets -of_objects [get_ports $clock]]
+  set buffer [insert_buffer -net $port_net -buffer_cell $::env(CLOCK_PORT_CELL) \
+    -buffer_name ${clock}_port -net_name ${clock}_port]
+  set_dont_touch $buffer
+  set inst [sta::sta_to_db_inst $buffer]
+  set box [[$block findBTerm $clock] getBBox]
+  $inst setLocation [$core xMin] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $inst setPlacementStatus PLACED
+  utl::info FLW 989 "clock prepare: [$inst getName] at the $clock port"
+}
+detailed_placement
