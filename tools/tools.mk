@@ -49,6 +49,7 @@ PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_SDC=$(abspath $(SDC_FILE)) RTL_DIR=$(abspath $(RTL_DIR)) \
            CODE_PACKAGE=$(abspath $(CODE_PACKAGE)) CTS_ARGS="$(PNR_CTS_ARGS)" \
            POST_DETAIL_ROUTE_TCL=$(abspath tools/route_repair.tcl) \
+           ROUTED_RCX_RULES=$(abspath $(ROUTED_RCX_RULES)) \
            -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc \
            $(foreach script,macro_place pdn fastroute,-o $(abspath flow/$(script).tcl))
 
