@@ -103,6 +103,14 @@ doc/layout_placed.png: $(PLACED_REPORTS)/placed.def flow/picture.tcl
 	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
 	  $(PICTURE_EXE) -gui -no_init -threads $(PNR_THREADS) flow/picture.tcl
 
+# Picture of the routed design
+.PHONY: picture-routed
+picture-routed: doc/layout_routed.png
+doc/layout_routed.png: $(BUILD_DIR)/final/$(DESIGN).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(abspath $<) IMAGE=$(abspath $@) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	  $(PICTURE_EXE) -gui -no_init -threads $(PNR_THREADS) flow/picture.tcl
+
 CHECK_DEF ?= $(PLACED_REPORTS)/placed.def
 check-floorplan: $(CHECK_DEF)
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) PLACED_DEF=$(abspath $(CHECK_DEF)) \
