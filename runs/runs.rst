@@ -21,9 +21,18 @@ route-5      2026-12-21  GDS          -1.607    -1.7        +0.047  9,514       
 route-6      2026-12-21  GDS          -2.100    -2.1        +0.106  8,619       0          3,429,814
 placement-2  2026-12-21  placement    +0.164    0.0         not     4,944       not        3,333,100          db2e185
                                                             run                 routed
+route-7      2026-12-21  GDS          -0.206    -1.5        +0.074  not read    0          not read           c0fad7d
+route-8      2026-12-21  GDS          -0.159    -0.3        +0.081  not read    0          not read           1a36510
+route-9      2026-12-21  GDS          +0.135    0.0         +0.042  not read    0          3,410,859          trial
+route-10     2026-12-21  GDS          -0.408    -40.4       +0.034  not read    0          3,425,090          trial
+route-11     2026-12-21  GDS          +0.108    0.0         +0.042  not read    0          not read           trial
+route-12     2026-12-21  GDS          +0.108    0.0         +0.050  not read    0          3,410,602          b5481d0
 ===========  ==========  ===========  ========  ==========  ======  ==========  =========  =================  ======
 
 Placement 2 is the placed design of the RTL after the input-ring and
 decision stages (``make flow`` on the working tree of commit ``db2e185``);
 its figure is the worst slack after the placement repair, with no path
-failing. Whole sign-off runs are recorded in ``signoff-1.rst``.
+failing. Routes 7 to 12 are described in ``route-7.rst``, route 9 also in
+``grid-1.rst``. Trial rows were made from the working tree with changes
+that were taken back. Whole sign-off runs are recorded in ``signoff-1.rst``
+to ``signoff-3.rst``.
