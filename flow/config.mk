@@ -31,6 +31,9 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 # Floorplan: outline from the netlist's area, SRAMs and pins by the plan
 export FLOW_DIR
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+# Core of the frozen RTL: 1,518,428 um2 of cells and 1,448,711 um2 of
+# macros at 56% starting utilization and 4:1
+export FROZEN_CORE_SIZE = 4596.48 1149.12
 export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl

@@ -32,6 +32,17 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
 set core_width [expr {$site_width * round($aspect * $core_height / $site_width)}]
+
+# The outline was fixed at RTL freeze. A netlist whose area would give
+# another outline is reported, and keeps the frozen one.
+if {[info exists ::env(FROZEN_CORE_SIZE)]} {
+  set derived [format "%.2f x %.2f" $core_width $core_height]
+  lassign $::env(FROZEN_CORE_SIZE) core_width core_height
+  set frozen [format "%.2f x %.2f" $core_width $core_height]
+  if {$derived ne $frozen} {
+    utl::warn FLW 901 "outline: the netlist gives a core of $derived um, the frozen core is $frozen um"
+  }
+}
 set die_width [expr {$core_width + 2 * $ring_margin}]
 set die_height [expr {$core_height + 2 * $ring_margin}]
 
