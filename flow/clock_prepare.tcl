@@ -72,18 +72,32 @@ if {$gated_pins ne {}} {
 # rising edges on alternate clk edges, and AXI and core registers exchange
 # data directly, but the AXI tree is a fraction of the core tree's depth.
 # The chain is kept through the tree and trimmed after it.
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
 set port_net [get_nets -of_objects [get_ports s_axi_aclk]]
+set chain {}
 for {set count 0} {$count < $::env(CLOCK_MATCH_BUFFERS)} {incr count} {
   set buffer [insert_buffer -net $port_net -buffer_cell $::env(CLOCK_MATCH_CELL) \
     -buffer_name s_axi_aclk_delay -net_name s_axi_aclk_delay]
   set_dont_touch $buffer
+  lappend chain [sta::sta_to_db_inst $buffer]
 }
 utl::info FLW 983 "clock prepare: $count $::env(CLOCK_MATCH_CELL) at the s_axi_aclk root"
 
-# Buffer the west-edge clock ports beside their pins. The router leaves the
-# wire from a pin at default width, and from these two ports it ran 8 to
-# 14 um along the edge before the trunk's wide rule took over.
-set core [$block getCoreArea]
+# Buffer the west-edge clock ports beside their pins, in the row of the pin.
+# The router leaves the wire from a pin at default width, and from these two
+# ports it ran 8 to 14 um along the edge before the trunk's wide rule took
+# over. The AXI chain moves further in, out of the port buffer's way.
+proc clock_port_row {block y} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] <= $y && $y < [$box yMax]} {
+      return $row
+    }
+  }
+  return NULL
+}
+set chain_offset [expr {round($::env(CLOCK_CHAIN_OFFSET) * $dbu)}]
 foreach clock $::env(CLOCK_PORT_BUFFERED) {
   set port_net [get_nets -of_objects [get_ports $clock]]
   set buffer [insert_buffer -net $port_net -buffer_cell $::env(CLOCK_PORT_CELL) \
@@ -91,8 +105,20 @@ foreach clock $::env(CLOCK_PORT_BUFFERED) {
   set_dont_touch $buffer
   set inst [sta::sta_to_db_inst $buffer]
   set box [[$block findBTerm $clock] getBBox]
-  $inst setLocation [$core xMin] [expr {([$box yMin] + [$box yMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set row [clock_port_row $block $pin_y]
+  if {$row eq "NULL"} {
+    utl::error FLW 990 "clock prepare: no row at the $clock pin"
+  }
+  set row_y [[$row getBBox] yMin]
+  $inst setOrient [$row getOrient]
+  $inst setLocation [$core xMin] $row_y
   $inst setPlacementStatus PLACED
+  if {$clock eq "s_axi_aclk"} {
+    foreach delay $chain {
+      $delay setLocation [expr {[$core xMin] + $chain_offset}] $row_y
+    }
+  }
   utl::info FLW 989 "clock prepare: [$inst getName] at the $clock port"
 }
 detailed_placement

@@ -21,6 +21,7 @@ export CLOCK_MATCH_CELL = sg13g2_buf_1
 export CLOCK_MATCH_TOLERANCE = 0.15
 export CLOCK_PORT_BUFFERED = jtag_tck s_axi_aclk
 export CLOCK_PORT_CELL = sg13g2_buf_8
+export CLOCK_CHAIN_OFFSET = 40
 
 # Timing repair from the clock tree on. Hold into the SRAMs needs a margin.
 export HOLD_SLACK_MARGIN = 0.1
