@@ -217,6 +217,16 @@ the DEF is not the one of the ir files``. Its trunks, which need no ir
 files, give 2.35 um for ``clk``, 6.40 um for ``s_axi_aclk`` and 13.54 um
 for ``jtag_tck``.
 
+Later layouts
+-------------
+
+The grid was rebuilt after this result (``runs/grid-1.rst``) and the clock
+port buffers were put beside their pins (``runs/route-7.rst``). On route 13,
+with the drop analysis of whole run 4, the check passes: every segment at
+0.757 of its allowance at most (a Metal1 rail), a drop of 0.86% at 1.25
+times the peak-load power, and no trunk wire at default width for more than
+2.64 um (``runs/signoff-4.rst``).
+
 Limits of the check
 -------------------
 

@@ -59,4 +59,5 @@ fails on one clock trunk, which is not a matter of the grid: the wire from
 the ``s_axi_aclk`` port runs 6.40 um at default width on Metal4 along the
 west edge before the trunk rule takes over (limit 3.78 um). The buffers
 that now sit at the ``jtag_tck`` and ``s_axi_aclk`` ports cut the
-``jtag_tck`` run from 13.54 to 2.20 um.
+``jtag_tck`` run from 13.54 to 2.20 um, and route 13 put the
+``s_axi_aclk`` one in the row of its pin (``runs/route-7.rst``).

@@ -1,4 +1,4 @@
-Routes 7 to 12: sign-off timing after routing
+Routes 7 to 13: sign-off timing after routing
 =============================================
 
 Route 7 is the layout of commit ``c0fad7d``, which whole run 2
@@ -55,10 +55,20 @@ route        flow setup      sign-off    sign-off   capacitance and       layout
 10           +0.096          -0.408      +0.034     2 slew                margins of 25%
 11           +0.379          +0.108      +0.042     2                     exact extraction
 12           +0.237          +0.108      +0.050     0                     slow-corner rules
+13           +0.220          +0.107      +0.055     0                     port buffer rows
 ===========  ==============  ==========  =========  ====================  ================
+
+Route 13 moves only the clock port buffers. The EM check of route 12 found
+the wire from the ``s_axi_aclk`` port 6.40 um at default width: the port
+buffer had been legalized two rows above its pin, because the twelve
+buffers of the AXI delay chain, which the tree needs in front of its root,
+stood around the port. The buffer now goes into the row of its pin and the
+chain 40 um further in (``CLOCK_CHAIN_OFFSET``), and the wire from the port
+runs straight along Metal3, with 0.84 um at default width.
 
 The flow setup figure is that of the flow's final report, on nominal
 wires. Route 12 is the layout of commit ``b5481d0``, judged in whole run 3
-(``runs/signoff-3.rst``). A build of the same commit from an empty folder,
+(``runs/signoff-3.rst``), and route 13 that of commit ``1f134a9``, judged in
+whole run 4 (``runs/signoff-4.rst``). A build of the same commit from an empty folder,
 and one with the outline fixed at RTL freeze, gave a byte-identical DEF and
 netlist.

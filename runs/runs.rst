@@ -27,12 +27,13 @@ route-9      2026-12-21  GDS          +0.135    0.0         +0.042  not read    
 route-10     2026-12-21  GDS          -0.408    -40.4       +0.034  not read    0          3,425,090          trial
 route-11     2026-12-21  GDS          +0.108    0.0         +0.042  not read    0          not read           trial
 route-12     2026-12-21  GDS          +0.108    0.0         +0.050  not read    0          3,410,602          b5481d0
+route-13     2026-12-21  GDS          +0.107    0.0         +0.055  not read    0          3,415,648          1f134a9
 ===========  ==========  ===========  ========  ==========  ======  ==========  =========  =================  ======
 
 Placement 2 is the placed design of the RTL after the input-ring and
 decision stages (``make flow`` on the working tree of commit ``db2e185``);
 its figure is the worst slack after the placement repair, with no path
-failing. Routes 7 to 12 are described in ``route-7.rst``, route 9 also in
+failing. Routes 7 to 13 are described in ``route-7.rst``, route 9 also in
 ``grid-1.rst``. Trial rows were made from the working tree with changes
 that were taken back. Whole sign-off runs are recorded in ``signoff-1.rst``
-to ``signoff-3.rst``.
+to ``signoff-4.rst``.
