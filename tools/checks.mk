@@ -2,9 +2,10 @@
 
 ROUTED_DEF ?= $(BUILD_DIR)/final/$(DESIGN).def
 
-# The routed design holds fill cells, which the placed utilization can't
-# allow for, so its scan chains are checked alone
-FLOORPLAN_CHECKS ?= $(if $(filter $(abspath $(ROUTED_DEF)),$(abspath $(CHECK_DEF))),chains,floorplan chains)
+# Both groups run on the placed and the routed design. A routed design's
+# signal wires are checked against the signal layers too.
+FLOORPLAN_CHECKS ?= floorplan chains
+CHECK_ROUTED ?= $(if $(filter $(abspath $(ROUTED_DEF)),$(abspath $(CHECK_DEF))),1,0)
 CLOCK_REPORT ?= $(BUILD_DIR)/reports/clocks.rpt
 
 # Faulty copies of the routed design
@@ -19,7 +20,10 @@ $(SELFTEST_DIR)/%.def: scripts/bad_def.tcl $(ROUTED_DEF)
 # Each check must fail on its faulty layout, on the verdicts named
 SELFTEST_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 .PHONY: check-floorplan-selftest check-clocks-selftest
-check-floorplan-selftest: $(SELFTEST_DIR)/lockup.def $(SELFTEST_DIR)/sync_end.def
+check-floorplan-selftest: $(SELFTEST_DIR)/lockup.def $(SELFTEST_DIR)/sync_end.def $(SELFTEST_DIR)/outline.def
+	scripts/expect_failure.sh $(SELFTEST_DIR)/floorplan_outline.log "check: FAIL " \
+	  "macros" "macro keep-outs" "pin sides" "routed layers" -- \
+	  $(SELFTEST_MAKE) check-floorplan CHECK_DEF=$(SELFTEST_DIR)/outline.def FLOORPLAN_CHECKS=floorplan CHECK_ROUTED=1
 	scripts/expect_failure.sh $(SELFTEST_DIR)/floorplan_lockup.log "check: FAIL " \
 	  "lockup latches" -- \
 	  $(SELFTEST_MAKE) check-floorplan CHECK_DEF=$(SELFTEST_DIR)/lockup.def FLOORPLAN_CHECKS=chains

@@ -51,7 +51,7 @@ PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            POST_DETAIL_ROUTE_TCL=$(abspath tools/route_repair.tcl) \
            ROUTED_RCX_RULES=$(abspath $(ROUTED_RCX_RULES)) \
            -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc \
-           $(foreach script,macro_place pdn fastroute,-o $(abspath flow/$(script).tcl))
+           $(foreach script,macro_place pdn fastroute route_global,-o $(abspath flow/$(script).tcl))
 
 # The layout stamp covers every script and setting, so the stock flow's own
 # date checks on the scripts it names are turned off, and a changed input
@@ -116,7 +116,7 @@ check-floorplan: $(CHECK_DEF)
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) PLACED_DEF=$(abspath $(CHECK_DEF)) \
 	  FLOW_CONFIG=$(abspath $(FLOW_CONFIG)) PIN_ORDER_FILE=flow/pin_order.cfg \
 	  SYNTH_CELLS=$(SYNTH_DIR)/cells.txt RTL_DIR=$(RTL_DIR) \
-	  $(if $(FLOORPLAN_CHECKS),CHECKS="$(FLOORPLAN_CHECKS)") \
+	  $(if $(FLOORPLAN_CHECKS),CHECKS="$(FLOORPLAN_CHECKS)") ROUTED=$(CHECK_ROUTED) \
 	  $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS) scripts/check_floorplan.tcl
 
 # Placed netlist, for the equivalence check
