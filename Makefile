@@ -140,5 +140,12 @@ bench-pairs:
 ci:
 	scripts/ci.sh
 
+# Sign-off: layout to GDS, the whole sign-off run on it, then the project's
+# own checks on the same layout. SIGNOFF_FLAGS=--release applies the
+# release bars.
+.PHONY: signoff
+signoff:
+	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/signoff.sh
+
 clean:
 	rm -rf $(BUILD_DIR)

@@ -5,6 +5,8 @@
 #   lockup     the first lockup latch taken out, its chain joined across it
 #   sync_end   the last flop of chain 0 swapped with a synchronizer's first stage
 #   trunk      two delay cells put into the clk trunk at the port
+#   outline    a macro turned R180, a pin moved to another side, a cell put
+#              beside a macro and a signal wire drawn on TopMetal1
 
 set fault $::env(FAULT)
 set first_stage_pattern {u_sync_bist_request.first_stage*}
@@ -172,6 +174,72 @@ switch $fault {
     detailed_route -no_timing -verbose 0
     filler_placement $fill_cells
     puts "bad def: $trunk_delay_count $trunk_delay cells put into the clk trunk"
+  }
+  outline {
+    # Turn the first macro
+    set macro ""
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] eq "BLOCK"} {
+        set macro $inst
+        break
+      }
+    }
+    set status [$macro getPlacementStatus]
+    $macro setPlacementStatus PLACED
+    $macro setOrient R180
+    $macro setPlacementStatus $status
+
+    # Move the first signal pin on the north edge to the east edge
+    set die [$block getDieArea]
+    foreach bterm [$block getBTerms] {
+      set box [$bterm getBBox]
+      if {[$bterm getSigType] eq "SIGNAL" && [$box yMax] == [$die yMax]} {
+        set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set layer [$pin_box getTechLayer]
+        set width [$pin_box getDX]
+        set height [$pin_box getDY]
+        set pin [lindex [$bterm getBPins] 0]
+        odb::dbBPin_destroy $pin
+        set pin [odb::dbBPin_create $bterm]
+        set y [expr {([$die yMin] + [$die yMax]) / 2}]
+        odb::dbBox_create $pin $layer [expr {[$die xMax] - $height}] $y [$die xMax] [expr {$y + $width}]
+        $pin setPlacementStatus PLACED
+        set moved [$bterm getName]
+        break
+      }
+    }
+
+    # Put a logic cell two microns left of another macro
+    set other ""
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] eq "BLOCK" && $inst ne $macro} {
+        set other $inst
+        break
+      }
+    }
+    set cell ""
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] eq "CORE" && ![$inst isFixed]} {
+        set cell $inst
+        break
+      }
+    }
+    set mbox [$other getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    $cell setLocation [expr {[$mbox xMin] - 2 * $dbu - [[$cell getMaster] getWidth]}] [$mbox yMin]
+
+    # Draw a wire on TopMetal1 for a new net
+    set net [odb::dbNet_create $block bad_top_wire]
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    $encoder newPath [[$db getTech] findLayer TopMetal1] ROUTED
+    set x [expr {([$die xMin] + [$die xMax]) / 2}]
+    $encoder addPoint $x $y
+    $encoder addPoint [expr {$x + 20 * $dbu}] $y
+    $encoder end
+    puts "bad def: [$macro getName] turned, $moved on the east edge, [$cell getName] beside\
+          [$other getName], bad_top_wire on TopMetal1"
   }
   default {
     utl::error FLW 998 "bad def: unknown fault $fault"

@@ -3,8 +3,8 @@
 # Inputs by environment: PLACED_DEF, PLATFORM_DIR and SRAM_DIR, for the
 # floorplan group FLOW_CONFIG, PIN_ORDER_FILE and SYNTH_CELLS, and for the
 # chains group RTL_DIR. CHECKS lists the groups to run, both by default.
-# A routed design holds fill cells, which the placed utilization counts, so
-# run its chains group alone.
+# ROUTED=1 marks a routed design, whose signal wires must then lie on the
+# signal layers.
 
 set def_file $::env(PLACED_DEF)
 set checks [expr {[info exists ::env(CHECKS)] ? $::env(CHECKS) : "floorplan chains"}]
@@ -77,14 +77,17 @@ if {"floorplan" in $checks} {
   set ratio [expr {double([$core dx]) / [$core dy]}]
   verdict "core aspect" [expr {abs($ratio - $aspect) < 0.02}] [format "%.3f, target %.1f" $ratio $aspect]
 
-  # Placed utilization, for the record
+  # Placed utilization, without fill cells
   set cell_area 0.0
   set macros {}
   set cells {}
+  set fill_count 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "BLOCK"} {
       lappend macros $inst
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+      incr fill_count
     } else {
       lappend cells $inst
       set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
@@ -97,7 +100,7 @@ if {"floorplan" in $checks} {
   }
   set placed [expr {($cell_area + $macro_area) / $core_area}]
   verdict "placed utilization" [expr {$placed < 0.75}] \
-    [format "%.3f (cells %.0f um2, macros %.0f um2)" $placed $cell_area $macro_area]
+    [format "%.3f (cells %.0f um2, macros %.0f um2, %d fill cells left out)" $placed $cell_area $macro_area $fill_count]
 
   # Macros: inside the core, R0 or MX, apart from each other
   set bad {}
@@ -207,6 +210,48 @@ if {"floorplan" in $checks} {
   set low [lsearch -exact $signal_layers $min_layer]
   set high [lsearch -exact $signal_layers $max_layer]
   verdict "signal layers" [expr {$low >= 0 && $high >= $low}] "$min_layer to $max_layer"
+
+  # Routed signal wires on those layers alone
+  set routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED) eq "1"}]
+  set allowed [lrange $signal_layers [expr {max($low, 0)}] $high]
+  set wire_layers [dict create]
+  set wired_nets 0
+  set outside {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    incr wired_nets
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set shape [odb::dbShape]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        continue
+      }
+      set name [[$shape getTechLayer] getName]
+      dict incr wire_layers $name
+      if {$name ni $allowed && [llength $outside] < 5} {
+        lappend outside "[$net getName] on $name"
+      }
+    }
+  }
+  set used [lsort [dict keys $wire_layers]]
+  set beyond {}
+  foreach name $used {
+    if {$name ni $allowed} {
+      lappend beyond $name
+    }
+  }
+  if {$routed} {
+    verdict "routed layers" [expr {$wired_nets > 0 && $beyond eq {}}] \
+      "$wired_nets routed nets on [join $used {, }][expr {$outside eq {} ? {} : ", such as [join $outside {, }]"}]"
+  } elseif {$wired_nets > 0} {
+    verdict "routed layers" 0 "$wired_nets nets have wires, but ROUTED is not set"
+  } else {
+    puts "check: routed layers not judged: the placed design has no signal wires"
+  }
 
   set grid_used {}
   foreach net [$block getNets] {

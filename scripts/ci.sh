@@ -55,7 +55,7 @@ step equiv make --no-print-directory equiv
 step route make --no-print-directory check-routed
 step routed-equiv make --no-print-directory equiv-routed
 routed_def=build/$DESIGN/final/$DESIGN.def
-step chains make --no-print-directory check-floorplan CHECK_DEF=$routed_def
+step floorplan make --no-print-directory check-floorplan CHECK_DEF=$routed_def
 step clocks make --no-print-directory check-clocks CLOCK_DB=$routed_def
 step scan make --no-print-directory scan-shift-sim
 step four-state make --no-print-directory four-state-sim

@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# Sign-off of the routed block
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+DESIGN=ldpc_dec
+SIGNOFF_JOBS=${SIGNOFF_JOBS:-8}
+SIGNOFF_DIR=${SIGNOFF_DIR:-build/signoff/whole}
+SIGNOFF_FLAGS=${SIGNOFF_FLAGS:-}
+LOG_DIR=${SIGNOFF_LOG_DIR:-build/signoff-checks}
+routed_def=build/$DESIGN/final/$DESIGN.def
+mkdir -p "$LOG_DIR"
+summary=()
+failed=0
+start_all=$SECONDS
+
+# Run one step, log it, and print its verdict as it finishes
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "signoff: [$name] $*"
+  if "$@" 2>&1 | tee "$LOG_DIR/$name.log"; then
+    local verdict=PASS
+  else
+    local verdict=FAIL
+    failed=1
+  fi
+  local elapsed=$((SECONDS - start))
+  echo "signoff: [$name] $verdict in ${elapsed} s, log $LOG_DIR/$name.log"
+  summary+=("$(printf '%-12s %-5s %6d s' "$name" "$verdict" "$elapsed")")
+}
+
+# Pass only on a whole run whose last line is SIGNOFF PASS
+whole_run() {
+  signoff run "signoff/$DESIGN.toml" --out "$SIGNOFF_DIR" -j "$SIGNOFF_JOBS" $SIGNOFF_FLAGS
+  local status=$?
+  local verdict
+  verdict=$(tail -n 1 "$LOG_DIR/whole.log")
+  echo "whole run: exit $status, last line '$verdict'"
+  [ $status -eq 0 ] && [ "$verdict" = "SIGNOFF PASS" ]
+}
+
+# Build the layout, then judge it
+step layout make --no-print-directory final-files
+if [ "$failed" -ne 0 ]; then
+  echo "signoff: FAILED, no layout to judge"
+  exit 1
+fi
+step whole whole_run
+step em make --no-print-directory check-em EM_SIGNOFF_DIR="$SIGNOFF_DIR"
+step scan make --no-print-directory scan-shift-sim
+step four-state make --no-print-directory four-state-sim
+step bist make --no-print-directory bist-netlist-sim
+step clocks make --no-print-directory check-clocks CLOCK_DB="$routed_def"
+step floorplan make --no-print-directory check-floorplan CHECK_DEF="$routed_def"
+step equiv make --no-print-directory equiv-routed
+
+echo "signoff: summary"
+printf '  %s\n' "${summary[@]}"
+echo "signoff: total $((SECONDS - start_all)) s, commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown)"
+if [ "$failed" -ne 0 ]; then
+  echo "signoff: FAILED"
+  exit 1
+fi
+echo "signoff: PASSED"
