@@ -21,14 +21,24 @@ route-5      2026-12-21  GDS          -1.607    -1.7        +0.047  9,514       
 route-6      2026-12-21  GDS          -2.100    -2.1        +0.106  8,619       0          3,429,814
 placement-2  2026-12-21  placement    +0.164    0.0         not     4,944       not        3,333,100          db2e185
                                                             run                 routed
-route-7      2026-12-21  GDS          -0.206    -1.5        +0.074  not read    0          not read           c0fad7d
-route-8      2026-12-21  GDS          -0.159    -0.3        +0.081  not read    0          not read           1a36510
-route-9      2026-12-21  GDS          +0.135    0.0         +0.042  not read    0          3,410,859          trial
-route-10     2026-12-21  GDS          -0.408    -40.4       +0.034  not read    0          3,425,090          trial
-route-11     2026-12-21  GDS          +0.108    0.0         +0.042  not read    0          not read           trial
-route-12     2026-12-21  GDS          +0.108    0.0         +0.050  not read    0          3,410,602          b5481d0
-route-13     2026-12-21  GDS          +0.107    0.0         +0.055  not read    0          3,415,648          1f134a9
+route-7      2026-12-21  GDS          -0.206    -1.5        +0.074  not kept    0          3,431,916          c0fad7d
+route-8      2026-12-21  GDS          -0.159    -0.3        +0.081  not kept    0          not kept           1a36510
+route-9      2026-12-21  GDS          +0.135    0.0         +0.042  15,896      0          3,410,859          trial
+route-10     2026-12-21  GDS          -0.408    -40.4       +0.034  16,412      0          3,425,090          trial
+route-11     2026-12-21  GDS          +0.108    0.0         +0.042  not kept    0          not kept           trial
+route-12     2026-12-21  GDS          +0.108    0.0         +0.050  15,896      0          3,410,602          b5481d0
+route-13     2026-12-21  GDS          +0.107    0.0         +0.055  15,710      0          3,415,648          1f134a9
 ===========  ==========  ===========  ========  ==========  ======  ==========  =========  =================  ======
+
+For routes 7 to 13 the overflow and area were read afterwards from the
+flow's logs of the build folders that a whole or partial sign-off run
+had judged, matched by the hash of the routed DEF. Routes 8 and 11 were
+built in folders that later routes reused, so their logs were not kept.
+The area of route 7 is sign-off's cell and macro area in whole run 2,
+which equals the flow's figure wherever both were kept. Route 9's grid
+takes 4.5% of the global router's capacity (3,402,799 tracks before,
+3,250,445 after), and its overflow rose from about 9,000 to 16,000 with
+it. Detailed routing still ends with no violation.
 
 Placement 2 is the placed design of the RTL after the input-ring and
 decision stages (``make flow`` on the working tree of commit ``db2e185``);
