@@ -7,19 +7,27 @@ of at most 2% of the supply on VDD and on VSS. The clock trunks, from each
 clock port through the root buffers to the first net that branches, must be
 routed at twice the default width and spacing. ``make check-em`` judges all
 three on the routed DEF and on the power and ir output of a sign-off run,
-and fails on any miss, on a missing file and on a line it can't read.
+and fails on any miss, on a missing file and on a line it can't read. The
+current density is judged twice, at the typical corner and at the current
+of the 1.32 V supply with the leakage of 125 C.
 
 Running the check
 -----------------
 
 The sign-off power and ir groups are run first, into
 ``build/signoff/em_ir``, on the layout in ``EM_SIGNOFF_BUILD`` (default
-``build/ldpc_dec``). They take about 11 minutes on two threads. You then
-run the check on the DEF of the same layout:
+``build/ldpc_dec``). They take about 11 minutes on two threads.
+``make em-corner-signoff`` then runs the power and ir groups at the fast
+corner into ``build/signoff/em_fast`` and the power group at the slow
+corner into ``build/signoff/em_slow`` (about 10 and 6 minutes on two
+threads each). It sets ``power_corner``, which ``signoff/ldpc_dec.toml``
+passes to ``[power] corner``. You then run the check on the DEF of the
+same layout:
 
 .. code-block:: text
 
    make em-signoff
+   make em-corner-signoff
    make check-em
    make check-em EM_DEF=OTHER.def EM_SIGNOFF_DIR=build/signoff/em_ir
 
@@ -28,6 +36,14 @@ variable                    meaning                                         defa
 ==========================  ==============================================  ==========================
 ``EM_SIGNOFF_DIR``          sign-off output with ``report.json`` and        ``build/signoff/em_ir``
                             ``ir/NET.current.csv``, ``ir/NET.voltage.csv``
+``EM_FAST_DIR``             sign-off power output at ``EM_FAST_CORNER``     ``build/signoff/em_fast``
+``EM_SLOW_DIR``             sign-off power output at ``EM_SLOW_CORNER``,    ``build/signoff/em_slow``
+                            with ``power/instances.tsv``
+``EM_FAST_CORNER``          corner of the highest supply                    ``fast_1p32V_m40C``
+``EM_SLOW_CORNER``          corner of the highest temperature               ``slow_1p08V_125C``
+``EM_LEAKAGE_LIBERTY``      two cell libraries at the slow corner's         standard cells,
+                            temperature, at its supply and at or above      ``slow_1p08V_125C`` and
+                            the fast corner's                               ``slow_1p35V_125C``
 ``EM_DEF``                  routed DEF                                      ``build/ldpc_dec/final/ldpc_dec.def``
 ``EM_TECH_LEF``             technology LEF, for current limits, layer       the platform's
                             widths and spacings
@@ -41,7 +57,7 @@ variable                    meaning                                         defa
 ==========================  ==============================================  ==========================
 
 ``make check-em-selftest`` runs the check on a small hand-written design
-in ``tests/cases/em_good``, which must pass, and on eleven variants of it,
+in ``tests/cases/em_good``, which must pass, and on thirteen variants of it,
 each of which must fail with the line named in its ``expect`` file.
 
 How the figures are found
@@ -69,6 +85,42 @@ that holds them and shared evenly among its cuts. The solver also links
 every cell's own supply pin to the rail, and those links carry the cell's
 own current through the cell's metal (0.168 mA at most). They are counted
 and left out, because the cell library covers them.
+
+The supply current is highest at the fast corner's 1.32 V and leakage is
+highest at 125 C, but the kit has no library at both. The check builds the
+power of that condition from the two corner runs:
+
+==========================  ============================================  ========
+part                        source                                        kind
+==========================  ============================================  ========
+dynamic power at 1.32 V     power at ``fast_1p32V_m40C`` less its own     measured
+                            leakage
+leakage at 1.08 V, 125 C    leakage at ``slow_1p08V_125C``, instance by   measured
+                            instance from ``power/instances.tsv``
+leakage at 1.32 V, 125 C    the leakage above, scaled cell by cell        derived
+==========================  ============================================  ========
+
+The kit's standard-cell library at 125 C exists at 1.08 V and at 1.35 V.
+For each cell the check takes the ratio of ``cell_leakage_power`` between
+the two and interpolates it log-linearly in the supply, so a cell that
+leaks L at 1.08 V leaks L (L1.35 / L1.08)^(0.24 / 0.27) at 1.32 V.
+Subthreshold leakage rises about exponentially with the supply, and the
+result stays below the 1.35 V value. The SRAMs have no 125 C library at a
+second supply, so their leakage takes the mean factor of the cells. The
+sum over the instances must match the run's leakage figure within 1%.
+
+The current of that condition is its power divided by 1.32 V, and its
+ratio to the typical current (the typical power divided by 1.20 V) scales
+every row of the typical current file. Each layer's worst segment is then
+judged at 1.25 times both currents against the same allowance, and either
+one over it fails. The drop is judged at the typical corner as before. At
+the 1.32 V current it is printed as a share of 1.32 V, and not judged, next
+to the drop that the ir group measured at the fast corner. The three runs
+must name the same workload, mode and DEF.
+
+Note that glitch power is in neither the typical nor the 1.32 V figure.
+The power check takes its activity from a simulation without cell delays,
+and the check prints this beside its figures.
 
 The limits are the ``DCCURRENTDENSITY`` values of the platform's
 technology LEF, which the layout was built with and which defines the via
@@ -204,6 +256,9 @@ em_trunk_width         rule at 1.5 times on M2                         ``rule tr
                                                                        wide and 2.00x spaced, under 2.0x``
 em_trunk_taper         4.4 um of TAPER wire on the trunk               ``trunk net clk of clk runs 4.40 um at default width``
 em_trunk_rule          trunk net without the rule                      ``trunk net clk_root of clk has rule none, not trunk``
+em_corner_current      fast-corner power 3.6 mW for 2.8 mW             ``VDD M1 segment at (28.00, 10.00), 1.715 mA over 0.40 um
+                                                                       (wire): 1.021 of the limit at the 1.32 V, 125 C current``
+em_corner_missing      no fast-corner report                           ``fast/report.json: not readable``
 =====================  ==============================================  ===========================================================
 
 With ``EM_DENSITY_FRACTION=1.0 EM_TAPER_LIMIT=5`` the self-test itself
@@ -225,7 +280,8 @@ port buffers were put beside their pins (``runs/route-7.rst``). On route 13,
 with the drop analysis of whole run 4, the check passes: every segment at
 0.757 of its allowance at most (a Metal1 rail), a drop of 0.86% at 1.25
 times the peak-load power, and no trunk wire at default width for more than
-2.64 um (``runs/signoff-4.rst``).
+2.64 um (``runs/signoff-4.rst``). At the 1.32 V, 125 C current the worst
+segment reaches 0.826 of its allowance (``runs/check-em-2.rst``).
 
 Limits of the check
 -------------------
@@ -240,4 +296,10 @@ Limits of the check
   feeds the grid at ``power.sources`` instead would fail the power
   comparison.
 * The current and drop figures of the newer layout need ``make
-  em-signoff`` on it first.
+  em-signoff`` and ``make em-corner-signoff`` on it first.
+* The 1.32 V currents are the typical ones scaled by one ratio, so a shift
+  of current between regions at the fast corner is not seen. On route 13
+  the fast run's own currents differ from the scaled ones by about 2%
+  (``runs/check-em-2.rst``).
+* The 125 C leakage is that of the slow process, as the kit has no fast
+  library at 125 C.

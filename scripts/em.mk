@@ -1,12 +1,18 @@
 # Supply current density, IR drop and clock trunks
 
-.PHONY: em-signoff check-em check-em-selftest
+.PHONY: em-signoff em-corner-signoff check-em check-em-selftest
 
 # Inputs of the check. The power and ir files come from a sign-off run of
 # the power and ir groups (em-signoff), which must have judged the same DEF.
+# The power at the highest supply and at the highest temperature comes from
+# two more runs at those corners (em-corner-signoff).
 EM_SIGNOFF_CONFIG ?= signoff/ldpc_dec.toml
 EM_SIGNOFF_BUILD ?= $(BUILD_DIR)
 EM_SIGNOFF_DIR ?= build/signoff/em_ir
+EM_FAST_DIR ?= build/signoff/em_fast
+EM_SLOW_DIR ?= build/signoff/em_slow
+EM_FAST_CORNER ?= fast_1p32V_m40C
+EM_SLOW_CORNER ?= slow_1p08V_125C
 EM_SIGNOFF_JOBS ?= 4
 EM_DEF ?= $(BUILD_DIR)/final/$(DESIGN).def
 EM_TECH_LEF ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef
@@ -14,6 +20,8 @@ EM_CELL_LEFS ?= $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
                 $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
                 $(SRAM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 EM_LIBERTY ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+EM_LEAKAGE_LIBERTY ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                      $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p35V_125C.lib
 EM_CLOCKS ?= clk s_axi_aclk jtag_tck
 
 # Limits: 1.25 times peak-load power, 60% of 70% of the DC current limit,
@@ -31,8 +39,15 @@ EM_CHECK = python3 scripts/em_check.py --scale $(EM_SCALE) --density-fraction $(
 em-signoff:
 	signoff run $(EM_SIGNOFF_CONFIG) --only power,ir -D build=$(EM_SIGNOFF_BUILD) --out $(EM_SIGNOFF_DIR) -j $(EM_SIGNOFF_JOBS)
 
+em-corner-signoff:
+	signoff run $(EM_SIGNOFF_CONFIG) --only power,ir -D build=$(EM_SIGNOFF_BUILD) -D power_corner=$(EM_FAST_CORNER) \
+	  --out $(EM_FAST_DIR) -j $(EM_SIGNOFF_JOBS)
+	signoff run $(EM_SIGNOFF_CONFIG) --only power -D build=$(EM_SIGNOFF_BUILD) -D power_corner=$(EM_SLOW_CORNER) \
+	  --out $(EM_SLOW_DIR) -j $(EM_SIGNOFF_JOBS)
+
 check-em:
-	$(EM_CHECK) --signoff $(EM_SIGNOFF_DIR) --def $(EM_DEF) --tech-lef $(EM_TECH_LEF) \
+	$(EM_CHECK) --signoff $(EM_SIGNOFF_DIR) --fast-signoff $(EM_FAST_DIR) --slow-signoff $(EM_SLOW_DIR) \
+	  --leakage-liberty $(EM_LEAKAGE_LIBERTY) --def $(EM_DEF) --tech-lef $(EM_TECH_LEF) \
 	  --cell-lef $(EM_CELL_LEFS) --liberty $(EM_LIBERTY) --clocks $(EM_CLOCKS) --trunk-rule $(EM_TRUNK_RULE)
 
 # Each bad case overlays em_good with its own files, may list files to
@@ -48,7 +63,8 @@ check-em-selftest:
 	  name=$$(basename $$source); work=$(EM_SELFTEST_DIR)/$$name; \
 	  cp -r $(EM_CASE_DIR)/em_good $$work && cp -r $$source/. $$work/; \
 	  if [ -f $$work/remove ]; then (cd $$work && rm -f $$(cat remove)); fi; \
-	  $(EM_CHECK) --signoff $$work --def $$work/block.def --tech-lef $$work/tech.lef \
+	  $(EM_CHECK) --signoff $$work --fast-signoff $$work/fast --slow-signoff $$work/slow \
+	    --leakage-liberty $$work/leak_low.lib $$work/leak_high.lib --def $$work/block.def --tech-lef $$work/tech.lef \
 	    --cell-lef $$work/cells.lef --liberty $$work/cells.lib --clocks clk --trunk-rule trunk \
 	    > $$work.log 2>&1; status=$$?; \
 	  if [ $$name = em_good ]; then \

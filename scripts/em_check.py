@@ -978,9 +978,9 @@ def check_currents(net, path, metal, cuts, cells, layers, feed_boxes, args):
     feed_current = 0.0
     rows = 0
 
-    def judge(key, ratio, text):
+    def judge(key, ratio, place, current, unit, digits=3):
         if key not in worst or ratio > worst[key][0]:
-            worst[key] = (ratio, text)
+            worst[key] = (ratio, place, current, unit, digits)
 
     for line, row in read_rows(path, CURRENT_HEADER):
         try:
@@ -1022,8 +1022,8 @@ def check_currents(net, path, metal, cuts, cells, layers, feed_boxes, args):
                 fail_input(args.tech_lef, f"{lower} has no DCCURRENTDENSITY or WIDTH")
             ratio = scaled / (density * width * args.density_fraction)
             middle = ((start[0] + end[0]) / 2, (start[1] + end[1]) / 2)
-            judge(lower, ratio, f"{lower} segment at ({middle[0]:.2f}, {middle[1]:.2f}), "
-                                f"{scaled:.3f} mA over {width:.2f} um ({source})")
+            judge(lower, ratio, f"{lower} segment at ({middle[0]:.2f}, {middle[1]:.2f})", scaled,
+                  f"mA over {width:.2f} um ({source})")
             continue
 
         cut = between.get((lower, upper))
@@ -1038,8 +1038,8 @@ def check_currents(net, path, metal, cuts, cells, layers, feed_boxes, args):
             # Take a via row on no via of the DEF as one cut
             counts["lone via"] += 1
             ratio = scaled / (layers[cut]["dc"] * args.density_fraction)
-            judge(cut, ratio, f"{cut} cut at ({start[0]:.2f}, {start[1]:.2f}), not on a DEF via, "
-                              f"{scaled:.3f} mA as one cut")
+            judge(cut, ratio, f"{cut} cut at ({start[0]:.2f}, {start[1]:.2f}), not on a DEF via", scaled,
+                  "mA as one cut")
             continue
         middle = ((start[0] + end[0]) / 2, (start[1] + end[1]) / 2)
         record = min(found.values(),
@@ -1057,8 +1057,8 @@ def check_currents(net, path, metal, cuts, cells, layers, feed_boxes, args):
                 per_cut = record["current"] * 1000 * args.scale / record["cuts"]
                 ratio = per_cut / (layers[record["cut"]]["dc"] * args.density_fraction)
                 x, y = record["point"]
-                judge(record["cut"], ratio, f"{record['name']} at ({x:.2f}, {y:.2f}), "
-                                            f"{per_cut:.4f} mA a cut over {record['cuts']} cuts")
+                judge(record["cut"], ratio, f"{record['name']} at ({x:.2f}, {y:.2f})", per_cut,
+                      f"mA a cut over {record['cuts']} cuts", 4)
 
     print(f"em: {net}: {counts['wire']} segments on wires, {counts['shape']} on via or macro pin metal, "
           f"{counts['minimum']} on nothing (taken at minimum width), {counts['via']} vias, "
@@ -1066,12 +1066,18 @@ def check_currents(net, path, metal, cuts, cells, layers, feed_boxes, args):
     if links[1] is not None:
         print(f"em: {net}: {counts['cell link']} links into cell supply pins left out, the largest "
               f"{links[0] * 1000:.3f} mA into {links[1]} at ({links[2][0]:.2f}, {links[2][1]:.2f})")
+    # Judge each layer at the typical current and at the corner current
+    corner = args.corner_ratio
     for layer in sorted(worst, key=lambda name: layers[name]["order"]):
-        ratio, text = worst[layer]
-        verdict = "FAIL" if ratio > 1.0 else "ok"
-        print(f"em: {net}: {layer:10s} {ratio:6.3f} of the limit, {text} {verdict}")
+        ratio, place, current, unit, digits = worst[layer]
+        verdict = "FAIL" if max(ratio, ratio * corner) > 1.0 else "ok"
+        print(f"em: {net}: {layer:10s} {ratio:6.3f} of the limit typical, {ratio * corner:6.3f} at {args.corner_label}, "
+              f"{place}, {current:.{digits}f} and {current * corner:.{digits}f} {unit} {verdict}")
         if ratio > 1.0:
-            failures.append(f"{net} {text}: {ratio:.3f} of the limit")
+            failures.append(f"{net} {place}, {current:.{digits}f} {unit}: {ratio:.3f} of the limit")
+        elif ratio * corner > 1.0:
+            failures.append(f"{net} {place}, {current * corner:.{digits}f} {unit}: {ratio * corner:.3f} of the "
+                            f"limit at the {args.corner_label} current")
 
     # A DEF other than the one the solver read leaves many rows on no shape
     strays = counts["minimum"] + counts["lone via"]
@@ -1080,7 +1086,9 @@ def check_currents(net, path, metal, cuts, cells, layers, feed_boxes, args):
                         f"so the DEF is not the one of the ir files")
     if worst:
         layer = max(worst, key=lambda name: worst[name][0])
-        print(f"em: {net}: worst {worst[layer][1]}, {worst[layer][0]:.3f} of the limit")
+        ratio, place, _, _, _ = worst[layer]
+        print(f"em: {net}: worst {place}, {ratio:.3f} of the limit typical, {ratio * corner:.3f} at "
+              f"{args.corner_label}")
     else:
         failures.append(f"{net}: {path} holds no segment")
     return failures, feed_current
@@ -1108,12 +1116,20 @@ def check_drop(net, path, feed_voltage, ground, supply, args):
     print(f"ir: {net}: worst drop {drop * 1000:.2f} mV at peak load, {scaled * 1000:.2f} mV at {args.scale} x, "
           f"{percent:.2f} % of {supply:.2f} V (at most {args.drop_limit} %), at {pin} "
           f"({point[0]:.2f}, {point[1]:.2f}) {verdict}")
+
+    # Show the drop at the corner current, which is not judged
+    corner = drop * args.corner_ratio
+    corner_percent = corner * args.scale / args.corner_volts * 100
+    note = f"over {args.drop_limit} %, not judged" if corner_percent > args.drop_limit else "not judged"
+    print(f"ir: {net}: drop {corner * 1000:.2f} mV at the {args.corner_label} current, "
+          f"{corner * args.scale * 1000:.2f} mV at {args.scale} x, {corner_percent:.2f} % of "
+          f"{args.corner_volts:.2f} V ({note})")
     if percent > args.drop_limit:
         return [f"{net} drop {scaled * 1000:.2f} mV, {percent:.2f} % at {args.scale} x peak, over {args.drop_limit} %"]
     return []
 
 
-def read_report(path):
+def read_report(path, need_drop=True):
     try:
         with open(path) as file:
             report = json.load(file)
@@ -1124,32 +1140,139 @@ def read_report(path):
     figures = report.get("figures", {})
     if not isinstance(figures.get("power_mw"), (int, float)) or figures["power_mw"] <= 0:
         fail_input(path, "no power_mw figure: the power check gave no figure")
-    power = float(figures["power_mw"])
+    if not isinstance(figures.get("leakage_power_mw"), (int, float)):
+        fail_input(path, "no leakage_power_mw figure: the power check gave no figure")
+    run = {"path": path, "power": float(figures["power_mw"]), "leakage": float(figures["leakage_power_mw"]),
+           "figures": figures}
 
-    # Take the supply from the corner of the power check, checked against the ir figures
-    supply = None
-    corner = None
+    # Take the supply and temperature from the corner of the power check
     for item in report.get("checks", {}).get("power", {}).get("items", []):
-        match = re.search(r"corner (\S*?(\d+)p(\d+)V\S*)", item.get("text", ""))
+        match = re.search(r"on the run (\S+), mode (\S+), corner (\S*?(\d+)p(\d+)V_(m?)(\d+)C\S*)",
+                          item.get("text", ""))
         if item.get("name") == "total" and match:
-            corner = match.group(1)
-            supply = float(f"{match.group(2)}.{match.group(3)}")
+            run["workload"] = f"{match.group(1)} in mode {match.group(2)}"
+            run["corner"] = match.group(3)
+            run["supply"] = float(f"{match.group(4)}.{match.group(5)}")
+            run["temperature"] = int(match.group(7)) * (-1 if match.group(6) else 1)
+    if "corner" not in run:
+        fail_input(path, "the power check names no workload, mode and corner with a voltage and temperature")
+
+    # Keep the DEF that the power was found on
+    run["def"] = {digest for name, digest in report.get("inputs", {}).items() if name.endswith(".def")}
+    if len(run["def"]) != 1:
+        fail_input(path, f"names {len(run['def'])} DEF files among its inputs, not one")
+
+    # Check the supply against the ir figures
     millivolts, percent = figures.get("ir_drop_mv"), figures.get("ir_drop_pct")
-    if not isinstance(millivolts, (int, float)) or not isinstance(percent, (int, float)) or percent <= 0:
+    run["drop"] = None
+    if isinstance(millivolts, (int, float)) and isinstance(percent, (int, float)) and percent > 0:
+        implied = millivolts / percent / 10
+        if abs(implied - run["supply"]) > 0.01 * run["supply"]:
+            fail_input(path, f"corner {run['corner']} gives {run['supply']} V, but the ir figures imply "
+                             f"{implied:.3f} V")
+        run["drop"] = (millivolts, percent)
+    elif need_drop:
         fail_input(path, "no ir_drop_mv and ir_drop_pct figures: the ir check gave no figure")
-    implied = millivolts / percent / 10
-    if supply is None:
-        fail_input(path, "the power check names no corner with a voltage")
-    if abs(implied - supply) > 0.01 * supply:
-        fail_input(path, f"corner {corner} gives {supply} V, but the ir figures imply {implied:.3f} V")
-    return power, supply, corner
+    return run
+
+
+def read_leakage_liberty(path):
+    """Cell leakage in mW of each cell, with the library's voltage and temperature."""
+    with open(path) as file:
+        text = re.sub(r"/\*.*?\*/", "", file.read(), flags=re.S)
+    units = {"1pW": 1e-9, "10pW": 1e-8, "100pW": 1e-7, "1nW": 1e-6, "10nW": 1e-5, "100nW": 1e-4,
+             "1uW": 1e-3, "1mW": 1.0}
+    found = {}
+    for key in ("leakage_power_unit", "nom_voltage", "nom_temperature"):
+        match = re.search(rf"\b{key}\s*:\s*\"?([^;\"]+)\"?\s*;", text)
+        if match is None:
+            fail_input(path, f"no {key}")
+        found[key] = match.group(1).strip()
+    if found["leakage_power_unit"] not in units:
+        fail_input(path, f"leakage_power_unit {found['leakage_power_unit']} not read")
+    unit = units[found["leakage_power_unit"]]
+    cells = {}
+    cell = None
+    for match in re.finditer(r"\bcell\s*\(\s*\"?([^\s\"()]+)\"?\s*\)|\bcell_leakage_power\s*:\s*([^;\s]+)", text):
+        if match.group(1):
+            cell = match.group(1)
+        elif cell is not None and cell not in cells:
+            cells[cell] = number(match.group(2), path, f"{cell} cell_leakage_power") * unit
+    if not cells:
+        fail_input(path, "no cell_leakage_power")
+    return {"path": path, "cells": cells, "volts": number(found["nom_voltage"], path, "nom_voltage"),
+            "temperature": number(found["nom_temperature"], path, "nom_temperature")}
+
+
+def corner_leakage(slow, volts, liberties, tolerance):
+    """Leakage at the slow corner's temperature and the given supply, from its instances."""
+    low, high = sorted((read_leakage_liberty(path) for path in liberties), key=lambda item: item["volts"])
+    for liberty in (low, high):
+        if liberty["temperature"] != slow["temperature"]:
+            fail_input(liberty["path"], f"is at {liberty['temperature']:g} C, not at the "
+                                        f"{slow['temperature']} C of {slow['corner']}")
+    if abs(low["volts"] - slow["supply"]) > 1e-6:
+        fail_input(low["path"], f"is at {low['volts']:g} V, not at the {slow['supply']} V of {slow['corner']}")
+    if not low["volts"] < volts <= high["volts"]:
+        fail_input(high["path"], f"is at {high['volts']:g} V, so {volts} V is not between the two libraries")
+
+    # Scale each cell between the two libraries, exponentially in the supply
+    exponent = (volts - low["volts"]) / (high["volts"] - low["volts"])
+    path = f"{slow['path'].rsplit('/', 1)[0]}/power/instances.tsv"
+    try:
+        file = open(path, newline="")
+    except OSError as error:
+        fail_input(path, f"not readable ({error.strerror})")
+    known = scaled = other = 0.0
+    others = {}
+    with file:
+        reader = csv.reader(file, delimiter="\t")
+        header = next(reader, None)
+        if header is None or "cell" not in header or "leakage_w" not in header:
+            fail_input(path, f"unexpected header {header}")
+        cell_column, leakage_column = header.index("cell"), header.index("leakage_w")
+        for row in reader:
+            if len(row) != len(header):
+                fail_input(path, f"line {reader.line_num} not read: {' '.join(row)}")
+            leakage = number(row[leakage_column], path, f"line {reader.line_num}") * 1000
+            cell = row[cell_column]
+            if low["cells"].get(cell, 0.0) > 0.0 and high["cells"].get(cell, 0.0) > 0.0:
+                known += leakage
+                scaled += leakage * (high["cells"][cell] / low["cells"][cell]) ** exponent
+            elif leakage > 0.0:
+                other += leakage
+                others[cell] = others.get(cell, 0) + 1
+    if known <= 0.0:
+        fail_input(path, "no instance of a cell of the leakage libraries")
+    if abs(known + other - slow["leakage"]) > tolerance / 100 * slow["leakage"]:
+        fail_input(path, f"the instances leak {known + other:.4f} mW, not the {slow['leakage']:.4f} mW "
+                         f"of the power check")
+    factor = scaled / known
+    print(f"em: leakage {slow['leakage']:.4f} mW at {slow['corner']}, measured, scaled to {volts:.2f} V "
+          f"cell by cell between {low['path']} ({low['volts']:g} V) and {high['path']} ({high['volts']:g} V), "
+          f"log-linear in the supply: {factor:.3f} x on the cells, derived")
+    if others:
+        names = ", ".join(f"{count} {cell}" for cell, count in sorted(others.items()))
+        print(f"em: leakage {other:.4f} mW of cells not in those libraries ({names}) takes the same {factor:.3f} x")
+    return (scaled + other * factor), factor
 
 
 def main():
     parser = argparse.ArgumentParser(
         description="Judge supply current density and static IR drop at a multiple of peak-load power, "
-                    "from the sign-off ir files, and the width and spacing of the clock trunks in the DEF.")
-    parser.add_argument("--signoff", required=True, help="sign-off output folder with report.json and ir/")
+                    "from the sign-off ir files, at the typical corner and at the current of the highest supply "
+                    "with the leakage of the highest temperature, and the width and spacing of the clock trunks "
+                    "in the DEF.")
+    parser.add_argument("--signoff", required=True,
+                        help="sign-off output folder of the typical corner with report.json and ir/")
+    parser.add_argument("--fast-signoff", required=True,
+                        help="sign-off output folder of the power check at the highest supply")
+    parser.add_argument("--slow-signoff", required=True,
+                        help="sign-off output folder of the power check at the highest temperature, with "
+                             "power/instances.tsv")
+    parser.add_argument("--leakage-liberty", nargs=2, required=True,
+                        help="two cell libraries at the slow corner's temperature, one at its supply and one at or "
+                             "above the fast corner's")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
     parser.add_argument("--tech-lef", required=True, help="technology LEF of the layout")
     parser.add_argument("--cell-lef", nargs="+", required=True, help="LEF of the cells and macros")
@@ -1166,14 +1289,47 @@ def main():
     parser.add_argument("--drop-limit", type=float, default=2.0, help="percent of the supply")
     parser.add_argument("--power-tolerance", type=float, default=2.0,
                         help="percent between the feed current times the supply and the power figure")
+    parser.add_argument("--leakage-tolerance", type=float, default=1.0,
+                        help="percent between the instances' leakage and the leakage figure")
     args = parser.parse_args()
 
     failures = []
     try:
-        # Read the power figure and the supply
-        power, supply, corner = read_report(f"{args.signoff}/report.json")
-        print(f"em: peak-load power {power:.2f} mW at corner {corner} ({supply:.2f} V), "
-              f"judged at {args.scale} x = {power * args.scale:.2f} mW")
+        # Read the power figures and the supplies
+        typical = read_report(f"{args.signoff}/report.json")
+        fast = read_report(f"{args.fast_signoff}/report.json", need_drop=False)
+        slow = read_report(f"{args.slow_signoff}/report.json", need_drop=False)
+        power, supply, corner = typical["power"], typical["supply"], typical["corner"]
+        for run in (fast, slow):
+            if run["workload"] != typical["workload"]:
+                fail_input(run["path"], f"power of {run['workload']}, not of {typical['workload']}")
+            if run["def"] != typical["def"]:
+                fail_input(run["path"], f"the power check read another DEF than {typical['path']}")
+        if fast["supply"] <= supply:
+            fail_input(fast["path"], f"corner {fast['corner']} is at no higher supply than {corner}")
+        if slow["temperature"] <= typical["temperature"]:
+            fail_input(slow["path"], f"corner {slow['corner']} is at no higher temperature than {corner}")
+        print(f"em: peak-load power {power:.2f} mW at corner {corner} ({supply:.2f} V), measured, "
+              f"{power / supply:.2f} mA, judged at {args.scale} x = {power * args.scale:.2f} mW")
+
+        # Add the leakage of the slow corner's temperature to the power of the fast corner's supply
+        volts = fast["supply"]
+        dynamic = fast["power"] - fast["leakage"]
+        print(f"em: power {fast['power']:.2f} mW at corner {fast['corner']} ({volts:.2f} V), measured, "
+              f"{dynamic:.2f} mW without its leakage of {fast['leakage']:.4f} mW")
+        leakage, _ = corner_leakage(slow, volts, args.leakage_liberty, args.leakage_tolerance)
+        args.corner_volts = volts
+        args.corner_label = f"{volts:.2f} V, {slow['temperature']} C"
+        corner_power = dynamic + leakage
+        args.corner_ratio = (corner_power / volts) / (power / supply)
+        print(f"em: power {corner_power:.2f} mW at {args.corner_label}, derived from {dynamic:.2f} mW dynamic and "
+              f"{leakage:.4f} mW leakage, {corner_power / volts:.2f} mA, {args.corner_ratio:.4f} x the typical "
+              f"current")
+        print("em: glitch power is in neither figure, because the power check simulates the workload without "
+              "cell delays")
+        if fast["drop"] is not None:
+            print(f"ir: {fast['drop'][0]:.2f} mV, {fast['drop'][1]:.3f} % of {volts:.2f} V on the worse rail at "
+                  f"{fast['corner']} (without the {slow['temperature']} C leakage), measured by the ir check")
         print(f"em: limits {args.density_fraction:.2f} of the DC current density of {args.tech_lef}, "
               f"drop {args.drop_limit} % of the supply")
 

@@ -10,6 +10,8 @@ related_clocks = [["clk", "s_axi_aclk"]]
 # The build folder; a trial layout elsewhere is judged with -D build=FOLDER
 [vars]
 build = "build/ldpc_dec"
+# Corner of the power and ir checks, which make em-corner-signoff sets
+power_corner = "typ_1p20V_25C"
 
 [files]
 synth = "$build/synth/ldpc_dec.v"
@@ -93,3 +95,4 @@ reason = "BIST done, passed and the sixteen fail flags into the TAP, each bit th
 # TopMetal2 pins a rail, which stand where the chip's taps reach the block.
 [power]
 workload = "test=workload"
+corner = "$power_corner"
