@@ -6,6 +6,9 @@ cd "$(dirname "$0")/.."
 DESIGN=ldpc_dec
 SIGNOFF_JOBS=${SIGNOFF_JOBS:-8}
 SIGNOFF_DIR=${SIGNOFF_DIR:-build/signoff/whole}
+EM_FAST_DIR=${EM_FAST_DIR:-build/signoff/em_fast}
+EM_SLOW_DIR=${EM_SLOW_DIR:-build/signoff/em_slow}
+EM_JOBS=${EM_JOBS:-4}
 SIGNOFF_FLAGS=${SIGNOFF_FLAGS:-}
 LOG_DIR=${SIGNOFF_LOG_DIR:-build/signoff-checks}
 routed_def=build/$DESIGN/final/$DESIGN.def
@@ -47,8 +50,26 @@ if [ "$failed" -ne 0 ]; then
   echo "signoff: FAILED, no layout to judge"
   exit 1
 fi
+
+# Power at the fast and slow corners for the EM check, beside the whole run
+echo "signoff: [em-corners] make em-corner-signoff, in the background"
+em_corners_start=$SECONDS
+make --no-print-directory em-corner-signoff EM_FAST_DIR="$EM_FAST_DIR" EM_SLOW_DIR="$EM_SLOW_DIR" \
+  EM_SIGNOFF_JOBS="$EM_JOBS" > "$LOG_DIR/em-corners.log" 2>&1 &
+em_corners=$!
 step whole whole_run
-step em make --no-print-directory check-em EM_SIGNOFF_DIR="$SIGNOFF_DIR"
+
+# Wait for the corner runs before judging the supply
+wait_corners() {
+  wait $em_corners
+  local status=$?
+  echo "em corners: exit $status after $((SECONDS - em_corners_start)) s, log $LOG_DIR/em-corners.log"
+  tail -n 3 "$LOG_DIR/em-corners.log"
+  return $status
+}
+step em-corners wait_corners
+step em make --no-print-directory check-em EM_SIGNOFF_DIR="$SIGNOFF_DIR" EM_FAST_DIR="$EM_FAST_DIR" \
+  EM_SLOW_DIR="$EM_SLOW_DIR"
 step scan make --no-print-directory scan-shift-sim
 step four-state make --no-print-directory four-state-sim
 step bist make --no-print-directory bist-netlist-sim
