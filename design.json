@@ -65,6 +65,7 @@
   "bench": {
     "top": "ldpc_dec_tb",
     "files": [
+      "tb/sram_defect_pkg.sv",
       "tb/ldpc_dec_tb.sv"
     ],
     "inc": [],
@@ -83,7 +84,8 @@
       "+test=resets",
       "+test=axi",
       "+test=bist",
-      "+test=bist_midframe"
+      "+test=bist_midframe",
+      "+test=sram_defects"
     ],
     "timescale": "1ns/1ps"
   },

@@ -309,9 +309,10 @@ Each macro is then tested with March C- through port A. Two more elements
 follow, one up and one down the addresses, each reading the word through
 port B and then writing its complement through port A, so that port B reads
 both values at every address. The single-port macros take only the writes of
-these elements. BIST ends about 3,900 ``clk`` cycles after the request. The
-result is in ``STATUS``,
-``BIST_RESULT`` and the TAP's ``BIST_STATUS`` register. After BIST the decoder
+these elements. Done is set exactly 3,603 ``clk`` cycles after ``llr_ready``
+falls, of which 3,584 are the March elements (14 accesses at each of 256
+addresses), and about 3,900 cycles after the request. The result is in
+``STATUS``, ``BIST_RESULT`` and the TAP's ``BIST_STATUS`` register. After BIST the decoder
 stays halted until ``rst_n`` is asserted.
 
 Resets

@@ -35,13 +35,16 @@ sdc = ["constraints/ldpc_dec_shift.sdc"]
 name = "bist"
 sdc = ["constraints/ldpc_dec_bist.sdc"]
 
-# Input ring and output buffer
+# Input ring and output buffer. The simulation models wrap the kit's
+# behavioural arrays, so that the bench can give one macro a defect.
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
 # Rollback buffer
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.sv"]
 
 # Scan chains
 [[inserted]]
