@@ -54,18 +54,30 @@ fi
 # Power at the fast and slow corners for the EM check, beside the whole run
 echo "signoff: [em-corners] make em-corner-signoff, in the background"
 em_corners_start=$SECONDS
-make --no-print-directory em-corner-signoff EM_FAST_DIR="$EM_FAST_DIR" EM_SLOW_DIR="$EM_SLOW_DIR" \
-  EM_SIGNOFF_JOBS="$EM_JOBS" > "$LOG_DIR/em-corners.log" 2>&1 &
+rm -f "$LOG_DIR/em-corners.status"
+(
+  make --no-print-directory em-corner-signoff EM_FAST_DIR="$EM_FAST_DIR" EM_SLOW_DIR="$EM_SLOW_DIR" \
+    EM_SIGNOFF_JOBS="$EM_JOBS" > "$LOG_DIR/em-corners.log" 2>&1
+  echo $? > "$LOG_DIR/em-corners.status"
+) &
 em_corners=$!
 step whole whole_run
 
-# Wait for the corner runs before judging the supply
+# Wait for the corner runs before judging the supply. The steps run in a
+# pipeline, outside this shell, so the job is watched through its status file.
 wait_corners() {
-  wait $em_corners
-  local status=$?
+  while [ ! -s "$LOG_DIR/em-corners.status" ] && kill -0 $em_corners 2>/dev/null; do
+    sleep 10
+  done
+  if [ ! -s "$LOG_DIR/em-corners.status" ]; then
+    echo "em corners: FAIL, the job ended without a status"
+    return 1
+  fi
+  local status
+  status=$(cat "$LOG_DIR/em-corners.status")
   echo "em corners: exit $status after $((SECONDS - em_corners_start)) s, log $LOG_DIR/em-corners.log"
   tail -n 3 "$LOG_DIR/em-corners.log"
-  return $status
+  [ "$status" = 0 ]
 }
 step em-corners wait_corners
 step em make --no-print-directory check-em EM_SIGNOFF_DIR="$SIGNOFF_DIR" EM_FAST_DIR="$EM_FAST_DIR" \
