@@ -67,6 +67,7 @@ include tools/sim.mk
 include tools/sim_bist.mk
 include tools/checks.mk
 include scripts/em.mk
+include scripts/handoff.mk
 
 synth: $(SYNTH_NETLIST)
 
