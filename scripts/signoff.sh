@@ -34,14 +34,15 @@ step() {
   summary+=("$(printf '%-12s %-5s %6d s' "$name" "$verdict" "$elapsed")")
 }
 
-# Pass only on a whole run whose last line is SIGNOFF PASS
+# Pass only on a whole run whose last line is the verdict SIGNOFF PASS
 whole_run() {
-  signoff run "signoff/$DESIGN.toml" --out "$SIGNOFF_DIR" -j "$SIGNOFF_JOBS" $SIGNOFF_FLAGS
-  local status=$?
+  signoff run "signoff/$DESIGN.toml" --out "$SIGNOFF_DIR" -j "$SIGNOFF_JOBS" $SIGNOFF_FLAGS \
+    2>&1 | tee "$LOG_DIR/whole-run.log"
+  local status=${PIPESTATUS[0]}
   local verdict
-  verdict=$(tail -n 1 "$LOG_DIR/whole.log")
+  verdict=$(tail -n 1 "$LOG_DIR/whole-run.log")
   echo "whole run: exit $status, last line '$verdict'"
-  [ $status -eq 0 ] && [ "$verdict" = "SIGNOFF PASS" ]
+  [ $status -eq 0 ] && [[ "$verdict" =~ ^SIGNOFF\ PASS(\ |$) ]]
 }
 
 # Build the layout, then judge it
