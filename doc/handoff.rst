@@ -20,7 +20,8 @@ writes: ``build/signoff/whole``, ``build/signoff/em_fast`` and
 
 The target ends with ``handoff: PASS`` and exits with 0 only when every
 view was built, read back and found to agree. With route 13 and whole run 4
-it took 267 s on four jobs, most of it in the twelve timing sessions.
+it took 267 s on four jobs, most of it in the twelve timing sessions, and
+for release 1.0 it took 295 s on three jobs (``runs/release-1.0.rst``).
 
 ==========================  ===================================  ==================================================
 view                        file in ``build/handoff/``           made by
