@@ -68,6 +68,7 @@ include tools/sim_bist.mk
 include tools/checks.mk
 include scripts/em.mk
 include scripts/handoff.mk
+include scripts/pin_table.mk
 
 synth: $(SYNTH_NETLIST)
 

@@ -91,7 +91,11 @@ After a new layout or sign-off run you regenerate the tables with:
 
 The script fails when a pin of the DEF is in no group of the order file,
 when a group names no pin, when a pin lies on another edge than its group's,
-and on a line of either input that it can't read.
+when no current leaves a supply tap, and on a line of any input that it can't
+read. ``make pin-table-selftest`` shows each of these failures once on a
+test block of seven signal pins and two supply rails in
+``tests/cases/pin_table_good`` and on 23 bad copies of it, and checks rows of
+the good block's tables.
 
 Layers and keep-outs
 --------------------

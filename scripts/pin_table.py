@@ -4,6 +4,7 @@
 import argparse
 import csv
 import fnmatch
+import math
 import os
 import re
 import sys
@@ -192,6 +193,8 @@ def tap_currents(folder, net, shapes):
                 current = abs(float(row[6]))
             except ValueError:
                 fail(f"{path}:{number}: line not read: {','.join(row)}")
+            if not math.isfinite(current):
+                fail(f"{path}:{number}: current {row[6]} is not a finite number")
             rows += 1
             if (first is None) != (second is None):
                 currents[first if first is not None else second] += current
