@@ -133,7 +133,8 @@ $(PLACED_REPORTS)/placed.v: $(PNR_RESULTS)/3_place.odb
 # real build folder, since it refuses paths through the build link.
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 1200
-EQUIV_SETTINGS = DESIGN=$(DESIGN) EQUIV_ROOT=$(BUILD_DIR)/equiv \
+EQUIV_ROOT ?= $(BUILD_DIR)/equiv
+EQUIV_SETTINGS = DESIGN=$(DESIGN) EQUIV_ROOT=$(EQUIV_ROOT) \
   EQUIV_LIBS="$(SYNTH_LIBS)" EQUIV_CLOCKS="clk s_axi_aclk jtag_tck" \
   EQUIV_CONSTANTS="scan_en=0 scan_mode=0" EQUIV_REMOVED_PORTS=scan_out \
   EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
@@ -149,9 +150,10 @@ equiv-placed: equiv-synth place
 
 # The routed netlist against the placed one, which the two proofs above
 # tie to the RTL. The tree, hold buffers and resized cells are the changes.
+EQUIV_ROUTED_NETLIST ?= $(FINAL_DIR)/$(DESIGN).v
 .PHONY: equiv-routed
 equiv-routed: equiv-placed final-files
-	$(EQUIV_SETTINGS) tools/equiv.sh routed $(FINAL_DIR)/$(DESIGN).v $(PLACED_REPORTS)/placed.v
+	$(EQUIV_SETTINGS) tools/equiv.sh routed $(EQUIV_ROUTED_NETLIST) $(PLACED_REPORTS)/placed.v
 
 # Same check by the tool's name
 .PHONY: eqcheck check-supply
