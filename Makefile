@@ -67,8 +67,11 @@ include tools/sim.mk
 include tools/sim_bist.mk
 include tools/checks.mk
 include scripts/em.mk
-include scripts/handoff.mk
 include scripts/pin_table.mk
+include eco/eco.mk
+# The release switch sets the hand-off's inputs before its rules are read
+include scripts/eco_switch.mk
+include scripts/handoff.mk
 
 synth: $(SYNTH_NETLIST)
 
@@ -144,7 +147,7 @@ ci:
 
 # Sign-off: layout to GDS, the whole sign-off run on it, then the project's
 # own checks on the same layout. SIGNOFF_FLAGS=--release applies the
-# release bars.
+# release bars, and ECO=eco1 signs off the release 1.1 ECO.
 .PHONY: signoff
 signoff:
 	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/signoff.sh

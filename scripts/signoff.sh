@@ -4,14 +4,38 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 DESIGN=ldpc_dec
+
+# Release 1.0, or the release 1.1 ECO on its routed database. The ECO has
+# folders of its own, and its checks get ECO on the make command line.
+ECO=${ECO:-}
+case "$ECO" in
+  '')
+    layout_target=final-files
+    config=signoff/$DESIGN.toml
+    routed_def=build/$DESIGN/final/$DESIGN.def
+    suffix=
+    eco_args=()
+    ;;
+  eco1)
+    layout_target=eco
+    config=signoff/${DESIGN}_$ECO.toml
+    routed_def=build/${DESIGN}_$ECO/final/$DESIGN.def
+    suffix=_$ECO
+    eco_args=(ECO="$ECO")
+    ;;
+  *)
+    echo "signoff: FAIL, ECO=$ECO is not a release: leave ECO empty for release 1.0, or set ECO=eco1"
+    exit 1
+    ;;
+esac
+
 SIGNOFF_JOBS=${SIGNOFF_JOBS:-8}
-SIGNOFF_DIR=${SIGNOFF_DIR:-build/signoff/whole}
-EM_FAST_DIR=${EM_FAST_DIR:-build/signoff/em_fast}
-EM_SLOW_DIR=${EM_SLOW_DIR:-build/signoff/em_slow}
+SIGNOFF_DIR=${SIGNOFF_DIR:-build/signoff/whole$suffix}
+EM_FAST_DIR=${EM_FAST_DIR:-build/signoff/em_fast$suffix}
+EM_SLOW_DIR=${EM_SLOW_DIR:-build/signoff/em_slow$suffix}
 EM_JOBS=${EM_JOBS:-4}
 SIGNOFF_FLAGS=${SIGNOFF_FLAGS:-}
-LOG_DIR=${SIGNOFF_LOG_DIR:-build/signoff-checks}
-routed_def=build/$DESIGN/final/$DESIGN.def
+LOG_DIR=${SIGNOFF_LOG_DIR:-build/signoff-checks${ECO:+-$ECO}}
 mkdir -p "$LOG_DIR"
 summary=()
 failed=0
@@ -36,7 +60,7 @@ step() {
 
 # Pass only on a whole run whose last line is the verdict SIGNOFF PASS
 whole_run() {
-  signoff run "signoff/$DESIGN.toml" --out "$SIGNOFF_DIR" -j "$SIGNOFF_JOBS" $SIGNOFF_FLAGS \
+  signoff run "$config" --out "$SIGNOFF_DIR" -j "$SIGNOFF_JOBS" $SIGNOFF_FLAGS \
     2>&1 | tee "$LOG_DIR/whole-run.log"
   local status=${PIPESTATUS[0]}
   local verdict
@@ -46,7 +70,7 @@ whole_run() {
 }
 
 # Build the layout, then judge it
-step layout make --no-print-directory final-files
+step layout make --no-print-directory "$layout_target"
 if [ "$failed" -ne 0 ]; then
   echo "signoff: FAILED, no layout to judge"
   exit 1
@@ -58,7 +82,7 @@ em_corners_start=$SECONDS
 rm -f "$LOG_DIR/em-corners.status"
 (
   make --no-print-directory em-corner-signoff EM_FAST_DIR="$EM_FAST_DIR" EM_SLOW_DIR="$EM_SLOW_DIR" \
-    EM_SIGNOFF_JOBS="$EM_JOBS" > "$LOG_DIR/em-corners.log" 2>&1
+    EM_SIGNOFF_JOBS="$EM_JOBS" "${eco_args[@]}" > "$LOG_DIR/em-corners.log" 2>&1
   echo $? > "$LOG_DIR/em-corners.status"
 ) &
 em_corners=$!
@@ -82,15 +106,15 @@ wait_corners() {
 }
 step em-corners wait_corners
 step em make --no-print-directory check-em EM_SIGNOFF_DIR="$SIGNOFF_DIR" EM_FAST_DIR="$EM_FAST_DIR" \
-  EM_SLOW_DIR="$EM_SLOW_DIR"
-step scan make --no-print-directory scan-shift-sim
-step four-state make --no-print-directory four-state-sim
-step bist make --no-print-directory bist-netlist-sim
-step clocks make --no-print-directory check-clocks CLOCK_DB="$routed_def"
-step floorplan make --no-print-directory check-floorplan CHECK_DEF="$routed_def"
-step equiv make --no-print-directory equiv-routed
+  EM_SLOW_DIR="$EM_SLOW_DIR" "${eco_args[@]}"
+step scan make --no-print-directory scan-shift-sim "${eco_args[@]}"
+step four-state make --no-print-directory four-state-sim "${eco_args[@]}"
+step bist make --no-print-directory bist-netlist-sim "${eco_args[@]}"
+step clocks make --no-print-directory check-clocks CLOCK_DB="$routed_def" "${eco_args[@]}"
+step floorplan make --no-print-directory check-floorplan CHECK_DEF="$routed_def" "${eco_args[@]}"
+step equiv make --no-print-directory equiv-routed "${eco_args[@]}"
 
-echo "signoff: summary"
+echo "signoff: summary${ECO:+ of ECO $ECO}"
 printf '  %s\n' "${summary[@]}"
 echo "signoff: total $((SECONDS - start_all)) s, commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown)"
 if [ "$failed" -ne 0 ]; then

@@ -1,0 +1,109 @@
+# Release 1.1 ECO on the routed database of release 1.0
+
+ECO ?=
+ECO_NAME = eco1
+ECO_BUILD = build/$(DESIGN)_$(ECO_NAME)
+ECO_WORK = $(abspath $(ECO_BUILD))/pnr
+ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/$(DESIGN)/base
+ECO_LOGS = $(ECO_WORK)/logs/ihp-sg13g2/$(DESIGN)/base
+ECO_REPORTS = $(ECO_WORK)/reports/ihp-sg13g2/$(DESIGN)/base
+ECO_FINAL = $(ECO_BUILD)/final
+ECO_SDC = $(ECO_BUILD)/$(DESIGN)_eco.sdc
+
+# The stock flow with the frozen settings, in the ECO's own work folder
+ECO_MAKE = $(subst WORK_HOME=$(PNR_WORK),WORK_HOME=$(ECO_WORK),$(subst $(PNR_RESULTS),$(ECO_RESULTS),$(PNR_MAKE))) \
+           DESIGN_SDC=$(abspath $(ECO_SDC)) ECO_DIR=$(abspath eco) PROJECT_DIR=$(CURDIR)
+
+# Constraints of the ECO: the frozen flow's, with the release 1.1 slew limit
+$(ECO_SDC): $(SDC_FILE) eco/ldpc_dec_eco1.sdc
+	mkdir -p $(@D)
+	cat $^ > $@
+
+# Look at a database of the ECO or of release 1.0
+ECO_LOOK_DB ?= $(PNR_RESULTS)/6_final.odb
+.PHONY: eco-look
+eco-look: $(ECO_SDC)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	cp $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/
+	ECO_DB=$(ECO_LOOK_DB) $(ECO_MAKE) run RUN_SCRIPT=$(abspath $(ECO_LOOK_SCRIPT)) RUN_LOG_NAME_STEM=look
+
+# Settings of the ECO rounds. The repair aims past the release 1.1 margins
+# by what the router's own extraction read over sign-off's on release 1.0.
+ECO_SETTINGS = ECO_DIR=$(abspath eco) ECO_REPAIR_TCL=$(abspath tools/eco_repair.tcl) \
+  ECO_DESIGN_TCL=$(abspath tools/eco_design.tcl) \
+  ECO_SETUP_MARGIN=0.35 ECO_HOLD_MARGIN=0.25 ECO_SLEW_MARGIN=10 \
+  ECO_MACRO_HOLD_MARGIN=0.18 ECO_HOLD_CELL=sg13g2_dlygate4sd1_1 \
+  ECO_TREE_NETS=u_bist.halt ECO_INVERTER_CELL=sg13g2_inv_2
+
+# Extraction rules of the slow corner, which the routed repair of the flow
+# builds, and of the fast corner, 0.88 times the kit's capacitance
+ECO_RCX_SLOW = $(BUILD_DIR)/rcx/slow.rules
+ECO_RCX_FAST = $(BUILD_DIR)/rcx/fast.rules
+$(ECO_RCX_FAST): scripts/scale_rcx.py
+	mkdir -p $(@D)
+	python3 scripts/scale_rcx.py --factor 0.88 $(PLATFORM_DIR)/rcx_patterns.rules $@
+
+# One round, from ECO_START_DB to ECO_END_DB
+ECO_ROUND_SCRIPT ?= eco/eco_round.tcl
+.PHONY: eco-round
+eco-round: $(ECO_SDC) $(ECO_RCX_SLOW) $(ECO_RCX_FAST)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(dir $(ECO_END_DB))
+	cp $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/
+	$(ECO_SETTINGS) ECO_START_DB=$(abspath $(ECO_START_DB)) ECO_END_DB=$(abspath $(ECO_END_DB)) \
+	  ECO_REPORT=$(abspath $(ECO_END_DB:.odb=.rpt)) \
+	  ECO_RCX_SLOW=$(abspath $(ECO_RCX_SLOW)) ECO_RCX_FAST=$(abspath $(ECO_RCX_FAST)) \
+	  $(ECO_MAKE) run RUN_SCRIPT=$(abspath $(ECO_ROUND_SCRIPT)) RUN_LOG_NAME_STEM=$(notdir $(ECO_END_DB:.odb=))
+
+# Metal fill, the final database, its reports and the GDS, by the stock
+# flow's finishing steps on the routed database of the ECO
+.PHONY: eco-finish
+eco-finish:
+	mkdir -p $(ECO_RESULTS) $(ECO_FINAL)
+	cp $(ECO_FINISH_DB) $(ECO_RESULTS)/5_route.odb
+	cp $(ECO_FINISH_DB:.odb=.sdc) $(ECO_RESULTS)/5_route.sdc
+	cd $(ECO_RESULTS) && rm -f 6_*
+	$(ECO_MAKE) USE_FILL=1 do-finish do-gds
+	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/$(DESIGN).def
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/$(DESIGN).gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/$(DESIGN).v
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO_FINAL)/$(DESIGN).sdc
+
+# Late and early ends under the release 1.1 margins, on sign-off's
+# parasitics of ECO_LIST_DB, for one mode
+ECO_LIST_MODE ?= func
+.PHONY: eco-lists
+eco-lists:
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(dir $(ECO_LIST_OUT))
+	cp $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/
+	ECO_LIST_DB=$(abspath $(ECO_LIST_DB)) ECO_LIST_OUT=$(abspath $(ECO_LIST_OUT)) \
+	  ECO_LIST_SDC="constraints/$(DESIGN)_$(ECO_LIST_MODE).sdc eco/ldpc_dec_eco1.sdc" \
+	  ECO_LIST_SETUP=0.20 ECO_LIST_HOLD=0.10 \
+	  ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) \
+	  $(ECO_MAKE) run RUN_SCRIPT=$(abspath eco/eco_lists.tcl) RUN_LOG_NAME_STEM=lists_$(ECO_LIST_MODE)
+
+# The ECO from the frozen release 1.0 database. A stamp of the ECO's own
+# files redoes the round when their content changes; a new 1.0 database
+# redoes it by date.
+ECO_STAMP = $(ECO_BUILD)/stamps/eco.sha256
+ECO_FILES = eco/eco.mk eco/eco_round.tcl eco/eco_procs.tcl eco/ldpc_dec_eco1.sdc \
+            tools/eco_repair.tcl tools/eco_design.tcl
+ECO_ROUND_DB = $(ECO_BUILD)/round/round.odb
+
+$(ECO_STAMP): FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: eco inputs changed"; fi
+
+$(ECO_ROUND_DB): $(PNR_RESULTS)/6_final.odb $(ECO_STAMP)
+	rm -rf $(@D)
+	$(MAKE) --no-print-directory eco-round ECO_START_DB=$< ECO_END_DB=$@
+
+$(ECO_FINAL)/$(DESIGN).def: $(ECO_ROUND_DB)
+	$(MAKE) --no-print-directory eco-finish ECO_FINISH_DB=$<
+
+.PHONY: eco eco-files
+eco:
+	$(MAKE) --no-print-directory final-files
+	$(MAKE) --no-print-directory eco-files
+
+eco-files: $(ECO_FINAL)/$(DESIGN).def

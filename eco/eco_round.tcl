@@ -1,0 +1,61 @@
+# ECO round on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(ECO_DIR)/eco_procs.tcl
+
+# Load the routed design at both corners
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_START_DB)
+set ::clock_tree_built 1
+read_sdc $::env(DESIGN_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+set block [ord::get_db_block]
+set report_file [open $::env(ECO_REPORT) w]
+
+# Time the start on each corner's own extraction
+eco_extract start
+eco_figures start
+
+# Keep the clock tree as it is
+eco_hold_clock_tree
+
+# Open the routing for edits
+remove_fillers
+global_route -start_incremental
+eco_mark_cells
+
+# Put hold delay at the SRAM pins that meet hold with too little margin
+eco_macro_hold $::env(ECO_MACRO_HOLD_MARGIN) $::env(ECO_HOLD_CELL)
+
+# Replace the inverter chain on the BIST halt net by a buffer tree
+eco_unbuffer_net $::env(ECO_TREE_NETS)
+
+# Buffer the new tree and the nets over the slew limit
+source $::env(ECO_DESIGN_TCL)
+
+# Legalize the new and resized cells alone
+eco_place_changed
+
+# Route the nets whose pins changed
+eco_unroute_changed
+global_route -end_incremental
+detailed_route {*}[eco_route_args]
+
+# Repair setup, hold and slew on the extracted wires
+source $::env(ECO_REPAIR_TCL)
+
+# Fill the rows again and check the result
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+eco_extract end
+eco_figures end
+close $report_file
+
+# Save the round
+write_db $::env(ECO_END_DB)
+write_sdc [file rootname $::env(ECO_END_DB)].sdc
