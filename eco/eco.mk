@@ -31,9 +31,10 @@ eco-look: $(ECO_SDC)
 # by what the router's own extraction read over sign-off's on release 1.0.
 ECO_SETTINGS = ECO_DIR=$(abspath eco) ECO_REPAIR_TCL=$(abspath tools/eco_repair.tcl) \
   ECO_DESIGN_TCL=$(abspath tools/eco_design.tcl) \
-  ECO_SETUP_MARGIN=0.35 ECO_HOLD_MARGIN=0.25 ECO_SLEW_MARGIN=10 \
+  ECO_SETUP_MARGIN=0.28 ECO_HOLD_MARGIN=0.25 ECO_SLEW_MARGIN=10 ECO_START_SLEW_MARGIN=20 \
   ECO_MACRO_HOLD_MARGIN=0.18 ECO_HOLD_CELL=sg13g2_dlygate4sd1_1 \
-  ECO_TREE_NETS=u_bist.halt ECO_INVERTER_CELL=sg13g2_inv_2
+  ECO_TREE_NETS=u_bist.halt ECO_INVERTER_CELL=sg13g2_inv_2 \
+  ECO_FILL_CELLS="sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1"
 
 # Extraction rules of the slow corner, which the routed repair of the flow
 # builds, and of the fast corner, 0.88 times the kit's capacitance
@@ -49,20 +50,27 @@ ECO_ROUND_SCRIPT ?= eco/eco_round.tcl
 eco-round: $(ECO_SDC) $(ECO_RCX_SLOW) $(ECO_RCX_FAST)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(dir $(ECO_END_DB))
 	cp $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/
+	rm -f $(ECO_REPORTS)/eco_route_drc.rpt
 	$(ECO_SETTINGS) ECO_START_DB=$(abspath $(ECO_START_DB)) ECO_END_DB=$(abspath $(ECO_END_DB)) \
 	  ECO_REPORT=$(abspath $(ECO_END_DB:.odb=.rpt)) \
 	  ECO_RCX_SLOW=$(abspath $(ECO_RCX_SLOW)) ECO_RCX_FAST=$(abspath $(ECO_RCX_FAST)) \
+	  ECO_SPEF_SLOW=$(abspath $(ECO_START_SPEF)/slow_1p08V_125C.spef) \
+	  ECO_SPEF_FAST=$(abspath $(ECO_START_SPEF)/fast_1p32V_m40C.spef) \
 	  $(ECO_MAKE) run RUN_SCRIPT=$(abspath $(ECO_ROUND_SCRIPT)) RUN_LOG_NAME_STEM=$(notdir $(ECO_END_DB:.odb=))
 
 # Metal fill, the final database, its reports and the GDS, by the stock
-# flow's finishing steps on the routed database of the ECO
+# flow's finishing steps on the routed database of the ECO. The fill of
+# Metal2 to Metal5 packs shapes of 2 to 5 um wide and up to 10 um long
+# closer than the platform's, at 0.8 um from each other and 0.6 um from
+# wires (the kit's MFil.b and MFil.c are 0.6 and 0.42), toward the kit's
+# global density of 35%.
 .PHONY: eco-finish
 eco-finish:
 	mkdir -p $(ECO_RESULTS) $(ECO_FINAL)
 	cp $(ECO_FINISH_DB) $(ECO_RESULTS)/5_route.odb
 	cp $(ECO_FINISH_DB:.odb=.sdc) $(ECO_RESULTS)/5_route.sdc
 	cd $(ECO_RESULTS) && rm -f 6_*
-	$(ECO_MAKE) USE_FILL=1 do-finish do-gds
+	$(ECO_MAKE) USE_FILL=1 FILL_CONFIG=$(abspath eco/fill.json) do-finish do-gds
 	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/$(DESIGN).def
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/$(DESIGN).gds
 	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/$(DESIGN).v
@@ -94,11 +102,23 @@ $(ECO_STAMP): FORCE
 	@sha256sum $(ECO_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: eco inputs changed"; fi
 
-$(ECO_ROUND_DB): $(PNR_RESULTS)/6_final.odb $(ECO_STAMP)
+# Sign-off's extraction of release 1.0, where the ECO starts
+ECO_START_SPEF = $(ECO_BUILD)/start/parasitics
+ECO_START_JOBS ?= 4
+$(ECO_START_SPEF)/slow_1p08V_125C.spef: $(BUILD_DIR)/final/$(DESIGN).def
+	signoff run signoff/$(DESIGN).toml --only parasitics --out $(ECO_BUILD)/start -j $(ECO_START_JOBS)
+
+$(ECO_ROUND_DB): $(PNR_RESULTS)/6_final.odb $(ECO_STAMP) $(ECO_START_SPEF)/slow_1p08V_125C.spef
 	rm -rf $(@D)
 	$(MAKE) --no-print-directory eco-round ECO_START_DB=$< ECO_END_DB=$@
 
-$(ECO_FINAL)/$(DESIGN).def: $(ECO_ROUND_DB)
+ECO_FINISH_STAMP = $(ECO_BUILD)/stamps/finish.sha256
+$(ECO_FINISH_STAMP): FORCE
+	@mkdir -p $(@D)
+	@sha256sum eco/fill.json > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: eco fill changed"; fi
+
+$(ECO_FINAL)/$(DESIGN).def: $(ECO_ROUND_DB) $(ECO_FINISH_STAMP)
 	$(MAKE) --no-print-directory eco-finish ECO_FINISH_DB=$<
 
 .PHONY: eco eco-files
@@ -107,3 +127,10 @@ eco:
 	$(MAKE) --no-print-directory eco-files
 
 eco-files: $(ECO_FINAL)/$(DESIGN).def
+
+# Router violations of the ECO's last route, and negative slack of its final
+# report that signoff/pending doesn't list
+.PHONY: check-eco
+check-eco: eco
+	python3 scripts/check_routed.py --drc-report $(ECO_REPORTS)/eco_route_drc.rpt \
+	  --report $(ECO_LOGS)/6_report.json --pending signoff/pending

@@ -40,13 +40,14 @@ proc eco_extract {tag} {
   }
 }
 
-# Area of the standard cells, fill aside
+# Area of the standard cells, fill and decoupling cells aside
 proc eco_cell_area {} {
   set scale [[ord::get_db_block] getDbUnitsPerMicron]
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match sg13g2_fill_* [$master getName]]} {
+    if {[$master isBlock] || [string match sg13g2_fill_* [$master getName]]
+        || [string match sg13g2_decap_* [$master getName]]} {
       continue
     }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $scale / $scale}]
@@ -247,6 +248,23 @@ proc eco_unroute_changed {} {
     }
   }
   puts "eco: $count nets unrouted for routing again"
+}
+
+# Route again while the router's report holds violations, up to a number
+# of calls, since a call that falls short goes on from its wires
+proc eco_route_clean {calls} {
+  set report $::env(REPORTS_DIR)/eco_route_drc.rpt
+  for {set call 1} {$call <= $calls} {incr call} {
+    detailed_route {*}[eco_route_args]
+    set file [open $report]
+    set violations [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    puts "eco: route call $call leaves $violations violations"
+    if {$violations == 0} {
+      return
+    }
+  }
+  error "eco: $violations router violations left after $calls calls"
 }
 
 # Options of the detailed router, as in the flow

@@ -16,8 +16,11 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 set block [ord::get_db_block]
 set report_file [open $::env(ECO_REPORT) w]
 
-# Time the start on each corner's own extraction
-eco_extract start
+# Time the start on sign-off's own extraction of release 1.0, which the
+# slew repair needs: the router's extraction read the slew of some long
+# nets 0.3 to 0.5 ns under sign-off's
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
 eco_figures start
 
 # Keep the clock tree as it is
@@ -34,8 +37,12 @@ eco_macro_hold $::env(ECO_MACRO_HOLD_MARGIN) $::env(ECO_HOLD_CELL)
 # Replace the inverter chain on the BIST halt net by a buffer tree
 eco_unbuffer_net $::env(ECO_TREE_NETS)
 
-# Buffer the new tree and the nets over the slew limit
+# Buffer the new tree and the nets over the slew limit. The case analysis
+# of scan_mode is lifted for this step, since sign-off judges the slew of
+# its nets in every mode.
+unset_case_analysis [get_ports scan_mode]
 source $::env(ECO_DESIGN_TCL)
+set_case_analysis 0 [get_ports scan_mode]
 
 # Legalize the new and resized cells alone
 eco_place_changed
@@ -48,10 +55,12 @@ detailed_route {*}[eco_route_args]
 # Repair setup, hold and slew on the extracted wires
 source $::env(ECO_REPAIR_TCL)
 
-# Fill the rows again and check the result
-filler_placement $::env(FILL_CELLS)
+# Fill the rows with decoupling cells where they fit, which brings Metal1
+# and Activ to the kit's density, then with fill cells, and route round them
+filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 check_placement
+eco_route_clean 4
 eco_extract end
 eco_figures end
 close $report_file

@@ -23,20 +23,27 @@ def pending_figure(path, key):
 
 def main():
     parser = argparse.ArgumentParser(description="Fail on router violations, or on negative routed slack that the pending list does not give.")
-    parser.add_argument("--route", required=True, help="metrics of the detailed route")
+    routes = parser.add_mutually_exclusive_group(required=True)
+    routes.add_argument("--route", help="metrics of the detailed route")
+    routes.add_argument("--drc-report", help="violations report of the last detailed route, for an ECO")
     parser.add_argument("--report", required=True, help="metrics of the final report")
     parser.add_argument("--pending", required=True, help="pending list")
     args = parser.parse_args()
 
     # Check the router's own count of violations
-    route = read_metrics(args.route)
-    key = "detailedroute__route__drc_errors"
-    if key not in route:
-        print(f"routed: FAIL, no {key} in {args.route}")
-        return 1
+    if args.route:
+        route = read_metrics(args.route)
+        key = "detailedroute__route__drc_errors"
+        if key not in route:
+            print(f"routed: FAIL, no {key} in {args.route}")
+            return 1
+        violations = route[key]
+    else:
+        with open(args.drc_report) as file:
+            violations = sum(1 for line in file if line.startswith("violation type:"))
     failed = False
-    print(f"routed: router violations {route[key]}")
-    if route[key] != 0:
+    print(f"routed: router violations {violations}")
+    if violations != 0:
         print("routed: FAIL, the router left violations")
         failed = True
 

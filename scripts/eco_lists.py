@@ -55,6 +55,14 @@ def unit_of(name):
     return INDEX.sub("[*]", name.rsplit(".", 1)[0])
 
 
+def end_unit(end):
+    """Unit of an endpoint; SRAM pins stand apart from registers."""
+    name = end.split("/")[0]
+    if name.endswith(".u_macro"):
+        return INDEX.sub("[*]", name) + " (SRAM pins)"
+    return unit_of(name) or "(top)"
+
+
 def read_slew(path):
     pins = {}
     with open(path) as handle:
@@ -208,7 +216,7 @@ def main():
             if not paths:
                 print()
                 continue
-            units = collections.Counter(unit_of(p["end"].split("/")[0]) or "(top)" for p in paths)
+            units = collections.Counter(end_unit(p["end"]) for p in paths)
             table("By unit", units, "unit")
             if kind == "setup":
                 causes = collections.Counter(cause(p).split(" (")[0] for p in paths)
