@@ -31,8 +31,9 @@ eco-look: $(ECO_SDC)
 # by what the router's own extraction read over sign-off's on release 1.0.
 ECO_SETTINGS = ECO_DIR=$(abspath eco) ECO_REPAIR_TCL=$(abspath tools/eco_repair.tcl) \
   ECO_DESIGN_TCL=$(abspath tools/eco_design.tcl) \
-  ECO_SETUP_MARGIN=0.28 ECO_HOLD_MARGIN=0.25 ECO_SLEW_MARGIN=10 ECO_START_SLEW_MARGIN=20 \
-  ECO_MACRO_HOLD_MARGIN=0.18 ECO_HOLD_CELL=sg13g2_dlygate4sd1_1 \
+  ECO_SETUP_MARGIN=0.32 ECO_HOLD_MARGIN=0.25 \
+  ECO_SLEW_MARGIN=20 ECO_START_SLEW_MARGIN=20 \
+  ECO_PIN_HOLD_MARGIN=0.18 ECO_HOLD_CELL=sg13g2_dlygate4sd1_1 \
   ECO_TREE_NETS=u_bist.halt ECO_INVERTER_CELL=sg13g2_inv_2 \
   ECO_FILL_CELLS="sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1"
 
@@ -64,13 +65,15 @@ eco-round: $(ECO_SDC) $(ECO_RCX_SLOW) $(ECO_RCX_FAST)
 # closer than the platform's, at 0.8 um from each other and 0.6 um from
 # wires (the kit's MFil.b and MFil.c are 0.6 and 0.42), toward the kit's
 # global density of 35%.
+ECO_FILL_CONFIG ?= eco/fill.json
 .PHONY: eco-finish
 eco-finish:
-	mkdir -p $(ECO_RESULTS) $(ECO_FINAL)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(ECO_FINAL)
+	cp $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/
 	cp $(ECO_FINISH_DB) $(ECO_RESULTS)/5_route.odb
 	cp $(ECO_FINISH_DB:.odb=.sdc) $(ECO_RESULTS)/5_route.sdc
 	cd $(ECO_RESULTS) && rm -f 6_*
-	$(ECO_MAKE) USE_FILL=1 FILL_CONFIG=$(abspath eco/fill.json) do-finish do-gds
+	$(ECO_MAKE) USE_FILL=1 FILL_CONFIG=$(abspath $(ECO_FILL_CONFIG)) do-finish do-gds
 	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/$(DESIGN).def
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/$(DESIGN).gds
 	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/$(DESIGN).v

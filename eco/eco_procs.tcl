@@ -55,10 +55,12 @@ proc eco_cell_area {} {
   return $area
 }
 
-# Mark the clock nets and the cells that drive them dont_touch
+# Mark the clock nets and the cells that drive them dont_touch, and lock
+# those cells in place, since the repair's legalization moves cells of
+# every kind to make room
 proc eco_hold_clock_tree {} {
   set nets 0
-  set cells 0
+  set ::eco_clock_cells {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
@@ -67,12 +69,23 @@ proc eco_hold_clock_tree {} {
     incr nets
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal] || [$iterm getIoType] eq "OUTPUT"} {
-        [$iterm getInst] setDoNotTouch 1
-        incr cells
+        set inst [$iterm getInst]
+        $inst setDoNotTouch 1
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+          $inst setPlacementStatus LOCKED
+          lappend ::eco_clock_cells $inst
+        }
       }
     }
   }
-  puts "eco: clock tree held, $nets nets and $cells driving cells"
+  puts "eco: clock tree held, $nets nets and [llength $::eco_clock_cells] driving cells locked"
+}
+
+# Give the clock tree's cells back their placement status
+proc eco_release_clock_tree {} {
+  foreach inst $::eco_clock_cells {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # Record each cell's master before the edits
@@ -96,16 +109,20 @@ proc eco_changed_cells {} {
   return $changed
 }
 
-# Insert a delay cell in front of each SRAM input whose hold slack is under
-# the margin and whose setup slack can pay for it
-proc eco_macro_hold {margin cell} {
+# Insert a delay cell in front of each SRAM input and scan data input whose
+# hold slack is under the margin and whose setup slack can pay for it. A
+# cell at the pin delays that pin alone, so the driver's other loads keep
+# their setup slack.
+proc eco_pin_hold {margin cell tag} {
   set inserted 0
+  set scale [[ord::get_db_block] getDbUnitsPerMicron]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
+    set macro [[$inst getMaster] isBlock]
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {!$macro && [[$iterm getMTerm] getName] ne "SCD"} {
         continue
       }
       if {[[$iterm getNet] getSigType] eq "CLOCK"} {
@@ -118,14 +135,13 @@ proc eco_macro_hold {margin cell} {
         continue
       }
       set location [$iterm getAvgXY]
-      set scale [[ord::get_db_block] getDbUnitsPerMicron]
-      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold \
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_${tag} -net_name eco_${tag} \
         -location [list [expr {[lindex $location 1] / double($scale)}] [expr {[lindex $location 2] / double($scale)}]]
       incr inserted
     }
   }
-  puts "eco: $inserted delay cells at SRAM pins"
-  puts $::report_file "eco: macro_hold_cells $inserted"
+  puts "eco: $inserted delay cells at SRAM and scan data pins ($tag)"
+  puts $::report_file "eco: ${tag}_hold_cells $inserted"
 }
 
 # Remove the buffers and inverters that repair hung on a net, and join

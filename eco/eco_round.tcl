@@ -31,8 +31,9 @@ remove_fillers
 global_route -start_incremental
 eco_mark_cells
 
-# Put hold delay at the SRAM pins that meet hold with too little margin
-eco_macro_hold $::env(ECO_MACRO_HOLD_MARGIN) $::env(ECO_HOLD_CELL)
+# Put hold delay at the SRAM and scan data pins that meet hold with too
+# little margin
+eco_pin_hold $::env(ECO_PIN_HOLD_MARGIN) $::env(ECO_HOLD_CELL) hold_start
 
 # Replace the inverter chain on the BIST halt net by a buffer tree
 eco_unbuffer_net $::env(ECO_TREE_NETS)
@@ -55,6 +56,19 @@ detailed_route {*}[eco_route_args]
 # Repair setup, hold and slew on the extracted wires
 source $::env(ECO_REPAIR_TCL)
 
+# Put hold delay at the pins that the repair left short, on each corner's
+# own extraction. Upsized registers shorten their scan paths, whose hold the
+# repair leaves at 0.075 where the driver's other loads need their setup
+# margin.
+eco_extract mid
+global_route -start_incremental
+eco_mark_cells
+eco_pin_hold $::env(ECO_PIN_HOLD_MARGIN) $::env(ECO_HOLD_CELL) hold_end
+eco_place_changed
+eco_unroute_changed
+global_route -end_incremental
+eco_route_clean 4
+
 # Fill the rows with decoupling cells where they fit, which brings Metal1
 # and Activ to the kit's density, then with fill cells, and route round them
 filler_placement $::env(ECO_FILL_CELLS)
@@ -66,5 +80,6 @@ eco_figures end
 close $report_file
 
 # Save the round
+eco_release_clock_tree
 write_db $::env(ECO_END_DB)
 write_sdc [file rootname $::env(ECO_END_DB)].sdc
