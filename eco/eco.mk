@@ -61,10 +61,10 @@ eco-round: $(ECO_SDC) $(ECO_RCX_SLOW) $(ECO_RCX_FAST)
 
 # Metal fill, the final database, its reports and the GDS, by the stock
 # flow's finishing steps on the routed database of the ECO. The fill of
-# Metal2 to Metal5 packs shapes of 2 to 5 um wide and up to 10 um long
-# closer than the platform's, at 0.8 um from each other and 0.6 um from
-# wires (the kit's MFil.b and MFil.c are 0.6 and 0.42), toward the kit's
-# global density of 35%.
+# Metal2 to Metal5 packs squares and bars of 2 to 5 um closer than the
+# platform's, at 0.8 um from each other and 0.6 um from wires (the kit's
+# MFil.b and MFil.c are 0.6 and 0.42), toward the kit's global density of
+# 35%. No side may pass 5 um (MFil.a2).
 ECO_FILL_CONFIG ?= eco/fill.json
 .PHONY: eco-finish
 eco-finish:

@@ -25,13 +25,14 @@
       "non-opc": {
         "datatype": 22,
         "width": [
-          10.0,
           5.0,
+          4.0,
           3.0,
           2.0
         ],
         "height": [
           5.0,
+          4.0,
           3.0,
           2.0
         ],
@@ -48,12 +49,13 @@
         "datatype": 22,
         "width": [
           5.0,
+          4.0,
           3.0,
           2.0
         ],
         "height": [
-          10.0,
           5.0,
+          4.0,
           3.0,
           2.0
         ],
@@ -69,13 +71,14 @@
       "non-opc": {
         "datatype": 22,
         "width": [
-          10.0,
           5.0,
+          4.0,
           3.0,
           2.0
         ],
         "height": [
           5.0,
+          4.0,
           3.0,
           2.0
         ],
@@ -92,12 +95,13 @@
         "datatype": 22,
         "width": [
           5.0,
+          4.0,
           3.0,
           2.0
         ],
         "height": [
-          10.0,
           5.0,
+          4.0,
           3.0,
           2.0
         ],
