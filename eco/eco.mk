@@ -105,10 +105,11 @@ $(ECO_STAMP): FORCE
 	@sha256sum $(ECO_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: eco inputs changed"; fi
 
-# Sign-off's extraction of release 1.0, where the ECO starts
+# Sign-off's extraction of release 1.0, where the ECO starts. It follows
+# the flow's database, since final-files copies the DEF on every call.
 ECO_START_SPEF = $(ECO_BUILD)/start/parasitics
 ECO_START_JOBS ?= 4
-$(ECO_START_SPEF)/slow_1p08V_125C.spef: $(BUILD_DIR)/final/$(DESIGN).def
+$(ECO_START_SPEF)/slow_1p08V_125C.spef: $(PNR_RESULTS)/6_final.odb
 	signoff run signoff/$(DESIGN).toml --only parasitics --out $(ECO_BUILD)/start -j $(ECO_START_JOBS)
 
 $(ECO_ROUND_DB): $(PNR_RESULTS)/6_final.odb $(ECO_STAMP) $(ECO_START_SPEF)/slow_1p08V_125C.spef
