@@ -2,6 +2,7 @@
 """Supply current density, IR drop and clock trunks"""
 
 import argparse
+import os
 import csv
 import json
 import math
@@ -1129,7 +1130,7 @@ def check_drop(net, path, feed_voltage, ground, supply, args):
     return []
 
 
-def read_report(path, need_drop=True):
+def read_report(path, need_drop=True, layout=None):
     try:
         with open(path) as file:
             report = json.load(file)
@@ -1157,8 +1158,15 @@ def read_report(path, need_drop=True):
     if "corner" not in run:
         fail_input(path, "the power check names no workload, mode and corner with a voltage and temperature")
 
-    # Keep the DEF that the power was found on
-    run["def"] = {digest for name, digest in report.get("inputs", {}).items() if name.endswith(".def")}
+    # Keep the DEF that the power was found on. An ECO's run also reads its
+    # start, so the layout given on the command line picks one.
+    defs = {name: digest for name, digest in report.get("inputs", {}).items() if name.endswith(".def")}
+    if layout is not None and len(defs) > 1:
+        defs = {name: digest for name, digest in defs.items()
+                if os.path.normpath(name) == os.path.normpath(layout)}
+        if not defs:
+            fail_input(path, f"names several DEF files among its inputs, and {layout} is not one of them")
+    run["def"] = set(defs.values())
     if len(run["def"]) != 1:
         fail_input(path, f"names {len(run['def'])} DEF files among its inputs, not one")
 
@@ -1296,9 +1304,9 @@ def main():
     failures = []
     try:
         # Read the power figures and the supplies
-        typical = read_report(f"{args.signoff}/report.json")
-        fast = read_report(f"{args.fast_signoff}/report.json", need_drop=False)
-        slow = read_report(f"{args.slow_signoff}/report.json", need_drop=False)
+        typical = read_report(f"{args.signoff}/report.json", layout=args.def_file)
+        fast = read_report(f"{args.fast_signoff}/report.json", need_drop=False, layout=args.def_file)
+        slow = read_report(f"{args.slow_signoff}/report.json", need_drop=False, layout=args.def_file)
         power, supply, corner = typical["power"], typical["supply"], typical["corner"]
         for run in (fast, slow):
             if run["workload"] != typical["workload"]:
