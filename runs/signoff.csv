@@ -19,3 +19,23 @@ ldpc_dec,setup_slack_ns,0.106652
 ldpc_dec,synth_cells,93673
 ldpc_dec,timed_endpoints,106503
 ldpc_dec,wire_length_um,1.29371e+07
+ldpc_dec_eco1,bench_clean_frame_cycles,69
+ldpc_dec_eco1,bench_cycles,2636
+ldpc_dec_eco1,bench_pairs,40
+ldpc_dec_eco1,bench_pass_cycles,31
+ldpc_dec_eco1,bench_workload_end_ns,72143
+ldpc_dec_eco1,bench_workload_start_ns,1803
+ldpc_dec_eco1,cell_area_um2,2.17556e+06
+ldpc_dec_eco1,core_area_um2,5.26398e+06
+ldpc_dec_eco1,die_area_um2,5.51333e+06
+ldpc_dec_eco1,excepted_endpoints,5282
+ldpc_dec_eco1,exceptions,17
+ldpc_dec_eco1,hold_slack_ns,0.143941
+ldpc_dec_eco1,max_delays_ns,94.9998
+ldpc_dec_eco1,pass_overhead_cycles,4.575
+ldpc_dec_eco1,period_ns,6.6666
+ldpc_dec_eco1,power_mw,222.233
+ldpc_dec_eco1,setup_slack_ns,0.284114
+ldpc_dec_eco1,synth_cells,93673
+ldpc_dec_eco1,timed_endpoints,106503
+ldpc_dec_eco1,wire_length_um,1.30467e+07
