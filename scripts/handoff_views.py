@@ -557,6 +557,13 @@ def command_signoff(args):
             failures.add(f"{path} not read: {error}")
             continue
         defs = {name: value for name, value in report.get("inputs", {}).items() if name.endswith(".def")}
+        # An ECO's run also reads its start: take the DEF that is this layout
+        if len(defs) > 1:
+            matches = {name: value for name, value in defs.items() if value == ours}
+            if len(matches) != 1:
+                failures.add(f"{path} names {len(defs)} DEF files among its inputs, and none is {args.def_file}")
+                continue
+            defs = matches
         if len(defs) != 1:
             failures.add(f"{path} names {len(defs)} DEF files among its inputs, not one")
             continue
