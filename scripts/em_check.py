@@ -2,8 +2,8 @@
 """Supply current density, IR drop and clock trunks"""
 
 import argparse
-import os
 import csv
+import hashlib
 import json
 import math
 import re
@@ -1130,6 +1130,23 @@ def check_drop(net, path, feed_voltage, ground, supply, args):
     return []
 
 
+_digests = {}
+
+
+def file_digest(path):
+    """SHA-256 of a file, read once."""
+    if path not in _digests:
+        digest = hashlib.sha256()
+        try:
+            with open(path, "rb") as file:
+                for block in iter(lambda: file.read(1 << 20), b""):
+                    digest.update(block)
+        except OSError as error:
+            fail_input(path, f"not read: {error.strerror}")
+        _digests[path] = digest.hexdigest()
+    return _digests[path]
+
+
 def read_report(path, need_drop=True, layout=None):
     try:
         with open(path) as file:
@@ -1162,10 +1179,10 @@ def read_report(path, need_drop=True, layout=None):
     # start, so the layout given on the command line picks one.
     defs = {name: digest for name, digest in report.get("inputs", {}).items() if name.endswith(".def")}
     if layout is not None and len(defs) > 1:
-        defs = {name: digest for name, digest in defs.items()
-                if os.path.normpath(name) == os.path.normpath(layout)}
+        ours = file_digest(layout)
+        defs = {name: digest for name, digest in defs.items() if digest == ours}
         if not defs:
-            fail_input(path, f"names several DEF files among its inputs, and {layout} is not one of them")
+            fail_input(path, f"names several DEF files among its inputs, and none is {layout}")
     run["def"] = set(defs.values())
     if len(run["def"]) != 1:
         fail_input(path, f"names {len(run['def'])} DEF files among its inputs, not one")
