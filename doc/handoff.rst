@@ -18,6 +18,15 @@ writes: ``build/signoff/whole``, ``build/signoff/em_fast`` and
    make handoff HANDOFF_SIGNOFF_DIR=build/signoff/whole4 \
      HANDOFF_EM_FAST_DIR=build/signoff/em_fast HANDOFF_EM_SLOW_DIR=build/signoff/em_slow
 
+The views of release 1.1 come from the ECO's final database and its own
+sign-off runs (``build/signoff/whole_eco1``, ``em_fast_eco1`` and
+``em_slow_eco1``, which ``make signoff ECO=eco1`` writes), into
+``build/handoff_eco1/``:
+
+.. code-block:: text
+
+   make handoff ECO=eco1
+
 The target ends with ``handoff: PASS`` and exits with 0 only when every
 view was built, read back and found to agree. With route 13 and whole run 4
 it took 267 s on four jobs, most of it in the twelve timing sessions, and

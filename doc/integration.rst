@@ -26,6 +26,75 @@ stand in two upright strips at the east and west ends, the output buffer's
 two SRAMs lie on the north edge and the rollback buffer's two on the south
 edge, each pair either side of the middle.
 
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on the routed database of release 1.0
+(``runs/eco-1.rst``). Its outline, pins, ports, logic and clock tree are
+those of release 1.0, so this guide holds for it, except for the figures
+in the table below, which come from the whole sign-off run of release 1.1
+(``runs/release-1.1.rst``). Its hand-off views are built by
+``make handoff ECO=eco1`` into ``build/handoff_eco1/``.
+
+Every net inside the block meets a slew limit of 1.0 ns at every corner
+and in every mode (``set_max_transition 1.0`` in ``eco/ldpc_dec_eco1.sdc``,
+which each mode's constraints of the ECO add). The port budgets, drivers
+and loads are unchanged, and an input that meets its budget with the
+driver of `Port budgets`_ stays within the limit at the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - slew limit on every net
+     - the library's (2.5 ns)
+     - 1.0 ns, worst 0.987 ns
+   * - setup, func and bist, slow corner
+     - +0.107 ns
+     - +0.284 ns
+   * - hold, every mode, fast corner
+     - +0.055 ns
+     - +0.144 ns
+   * - standard cell area, fill aside
+     - 1,966,937 um2
+     - 2,175,564 um2
+   * - power at peak load, typical corner
+     - 214.46 mW
+     - 222.23 mW
+   * - power at 1.32 V with 125 C leakage
+     - 257.3 mW
+     - 266.6 mW
+   * - static drop at peak load, worse rail
+     - 0.69% (8.23 mV)
+     - 0.71% (8.51 mV)
+   * - static drop at 1.25 times peak, worse rail
+     - 0.86%
+     - 0.89%
+   * - worst supply segment, share of the EM allowance at 1.25 times peak
+     - 0.757, 0.826 at 1.32 V and 125 C
+     - 1.041, 1.135 at 1.32 V and 125 C (missed)
+   * - clock insertion delay, slow corner
+     - 2.254 ns
+     - 2.304 ns
+   * - ``s_axi_aclk`` against ``clk``
+     - 0.185 ns early
+     - 0.192 ns early
+   * - rows
+     - fill cells
+     - decoupling cells in gaps of four sites or more, fill cells in the rest
+   * - metal fill
+     - none
+     - Metal1 to TopMetal2
+
+Release 1.1 is not signed off. The kit's density rules fail on Metal2,
+Metal3 and Metal4 after four fills, and two Metal1 rails carry more than
+their EM allowance (see `Not checked at block level`_ and
+``runs/eco-1.rst``). If you use release 1.1, judge the rail current and the
+density of the metal layers around the block in the chip's own checks.
+
 Outline
 -------
 
@@ -543,8 +612,16 @@ cover them, you must run those on the whole chip.
      - Sign-off ran its deck with ``extra_rules = false``
        (``signoff/ldpc_dec.toml``), as for a design of over 10,000 cells.
    * - density and metal fill
-     - Density was not checked, and no metal fill was inserted. The layout
-       has filler cells only.
+     - Release 1.0: density was not checked, and no metal fill was
+       inserted. Release 1.1 has metal fill and decoupling cells and passes
+       the Activ, Metal1, Metal5 and TopMetal rules, but Metal2 (28.0%),
+       Metal3 (32.3%) and Metal4 (34.5%) stay under the global 35%, and
+       twelve windows of Metal2 under 25% (``signoff/pending``).
+   * - supply current density of release 1.1
+     - Two Metal1 rails exceed the EM allowance of ``make check-em``: a
+       ``VSS`` segment at 1.041 of it at 1.25 times peak and 1.135 at the
+       1.32 V, 125 C current, and a ``VDD`` segment at 0.963 and 1.050
+       (``signoff/pending``, ``runs/eco-1.rst``).
    * - SRAM internals in DRC and LVS
      - The two SRAM types are black boxes. Their layouts are the kit's, and
        only their edges were checked.

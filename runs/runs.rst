@@ -28,6 +28,11 @@ route-10     2026-12-21  GDS          -0.408    -40.4       +0.034  16,412      
 route-11     2026-12-21  GDS          +0.108    0.0         +0.042  not kept    0          not kept           trial
 route-12     2026-12-21  GDS          +0.108    0.0         +0.050  15,896      0          3,410,602          b5481d0
 route-13     2026-12-21  GDS          +0.107    0.0         +0.055  15,710      0          3,415,648          1f134a9
+eco-r1       2026-12-21  ECO, GDS     +0.323    0.0         +0.101  ECO         0          3,506,417          trial
+eco-r2       2026-12-21  ECO, GDS     +0.340    0.0         +0.150  ECO         0          3,583,048          trial
+eco-try5     2026-12-21  ECO, GDS     +0.208    0.0         +0.088  ECO         0          3,486,424          trial
+eco-try7     2026-12-21  ECO, GDS     +0.284    0.0         +0.144  ECO         0          3,624,275          98fca05
+release-1.1  2026-12-22  ECO, GDS     +0.284    0.0         +0.144  ECO         0          3,624,275          04fd467
 ===========  ==========  ===========  ========  ==========  ======  ==========  =========  =================  ======
 
 For routes 7 to 13 the overflow and area were read afterwards from the
@@ -49,3 +54,14 @@ that were taken back. Whole sign-off runs are recorded in ``signoff-1.rst``
 to ``signoff-5.rst`` and ``release-1.0.rst``. Runs 5 and release 1.0
 rebuilt route 13 from a clean clone (commit ``74899b3``), with a DEF of the
 same content.
+
+The ECO rows are rounds of ``make eco`` on the routed database of release
+1.0 (``runs/eco-1.rst``), with sign-off's slack from
+``--only timing,electrical,frozen``. Their routes are incremental, so no
+global overflow is given. The area is the standard cells without fill and
+decoupling cells, as the round's report gives it, and the macros. Rounds
+r1 to try5 ran from working trees with settings that later rounds
+changed; try7 is the round of commit ``98fca05``. Release 1.1 is the same
+round rebuilt by ``make signoff ECO=eco1`` on a clean clone of ``04fd467``
+(whole run 6, ``release-1.1.rst``), with a fill that keeps within 5 um;
+its DEF has the SHA-256 ``34488b17...``.

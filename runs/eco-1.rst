@@ -1,0 +1,368 @@
+ECO 1: slew limit and timing margins (release 1.1)
+==================================================
+
+Release 1.0 met timing with +0.107 ns of setup slack at the slow corner and
++0.055 ns of hold slack at the fast corner, under the library's slew limit
+of 2.5 ns. Release 1.1 adds a slew limit of 1.0 ns in every mode, at least
++0.20 ns of setup slack in the functional and BIST modes, at least
++0.10 ns of hold slack in every mode, and the kit's density rules on the
+GDS with fill. It is built as an ECO on the routed database of release 1.0
+(``make eco``, ``eco/``), which keeps the ports, pins, outline, logic and
+clock tree of release 1.0 (``[frozen]`` in ``signoff/ldpc_dec_eco1.toml``).
+
+Start: release 1.0 against the release 1.1 margins
+--------------------------------------------------
+
+The lists come from the sign-off's own timing of release 1.0 with the
+release 1.1 constraints (``set_max_transition 1.0`` in every mode):
+
+.. code-block:: text
+
+   signoff run signoff/ldpc_dec_eco1.toml -D eco=build/ldpc_dec \
+     --only timing,electrical,frozen --out build/signoff/eco_base -j 8
+
+The DEF that it judged is release 1.0 rebuilt by ``make final-files``
+(SHA-256 ``21327753...``, the DEF of whole run 5), so the figures are those
+of whole run 5, whose own build folder was not kept: setup +0.1067 ns and
+hold +0.0554 ns. The paths under the margins were written by
+``make eco-lists`` on sign-off's SPEF of that run and counted by
+``scripts/eco_lists.py``. A net's unit is that of the first hierarchical
+instance on it or next to it, since synthesis left most gates flat.
+
+Slew over 1.0 ns at the slow corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+11,779 pins over the limit in the functional and BIST modes, on 2,812
+nets. The worst was 1.976 ns. By driver cell and by unit:
+
+====================  =====  ======================================  =====
+driver                nets   unit                                    nets
+====================  =====  ======================================  =====
+``sg13g2_sdfrbpq_1``  1,153  ``u_core.u_variable_ring``              871
+``sg13g2_buf_1``        663  ``u_core.u_check_ring``                 553
+``sg13g2_buf_2``        273  ``u_core.g_zone[*].u_zone_sum``         494
+``sg13g2_inv_1``        169  ``u_core.g_lane[*].u_check_update``     207
+``sg13g2_sdfrbpq_2``    106  ``u_input_ring``                        181
+``sg13g2_xnor2_1``      102  ``u_input_ring.g_bank[*].u_sram``       155
+``sg13g2_o21ai_1``       87  ``u_core.g_lane[*].u_variable_update``  128
+``sg13g2_inv_2``         58  ``u_axi_regs``                           80
+``sg13g2_xor2_1``        41  ``u_rollback.g_half[*].u_sram``          35
+other (21 cells)        160  other (17 units)                        108
+====================  =====  ======================================  =====
+
+Most are ring and zone registers of size 1 that drive their bit across a
+zone, and the small buffers that repair hung on such wires, which
+release 1.0's library limit of 2.5 ns let stand.
+
+Setup under +0.20 ns at the slow corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+20 ends in the functional mode and the same 20 in the BIST mode, none in
+shift. The cause is taken from the slowest stage of each path: over 0.6 ns
+into 80 fF or more (some 400 um of wire) is a long wire, or a weak driver
+on a long wire when the cell is of size 1; over 0.6 ns into less is a weak
+driver; otherwise logic depth.
+
+======================================  =====  ============================  =====
+unit                                    ends   cause                         ends
+======================================  =====  ============================  =====
+``u_core.g_zone[*].u_zone_sum``             6  weak driver on a long wire        7
+``u_core.g_lane[*].u_variable_update``      4  weak driver                       7
+``u_core.u_load_funnel``                    3  long wire                         6
+``u_rollback.g_half[*].u_sram``             3  logic depth                       0
+``u_output_buffer.u_bank_odd``              2
+``u_core.g_lane[*].u_check_update``         1
+``u_input_ring.g_bank[*].u_sram``           1
+======================================  =====  ============================  =====
+
+The worst is +0.108 ns into ``u_core.u_load_funnel.offset[3]``, through the
+inverter chain on ``u_bist.halt``, where one ``sg13g2_inv_1`` takes 1.01 ns
+into 222 fF. Next is +0.136 ns into
+``u_core.g_lane[23].u_variable_update.check_sum[9]``, where
+``sg13g2_xor2_1`` takes 1.71 ns into 124 fF of wire from zone 3.
+
+Hold under +0.10 ns at the fast corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+147 ends in each mode, the same in all three:
+
+=========================================================  =====
+unit                                                       ends
+=========================================================  =====
+``u_input_ring.g_bank[*].u_sram.u_macro`` (SRAM pins)       112
+``u_core.u_check_ring``                                      18
+``u_rollback.g_half[*].u_sram``                               6
+``u_core.g_lane[*].u_variable_update``                        3
+other units, three of them SRAM pins                          8
+=========================================================  =====
+
+The worst is +0.056 ns into an input pin of the input ring's bank 5, from
+its wrapper register.
+Classes, causes and fixes
+-------------------------
+
+Each fix is a step of ``eco/eco_round.tcl``, which ``make eco`` runs once on
+a copy of the routed 1.0 database. The clock nets and the cells that drive
+them are dont_touch and locked in place for the whole round, so the clock
+tree stays as release 1.0 built it.
+
+**The BIST halt net.** ``u_bist.halt`` drives 65 loads across the core,
+from the SRAM wrappers at both ends to the load funnel. Repair in the 1.0
+flow hung 25 inverters and buffers on it, chained so that one
+``sg13g2_inv_1`` drove 222 fF with a 1.39 ns slew. The ECO removes those
+25 cells and joins their loads to the register again (15 loads that the
+repair fed inverted get one ``sg13g2_inv_2`` of their own), and the slew
+repair then builds a tree for the fanout of 65 with buffers placed by
+their loads' positions.
+
+**Slew over 1.0 ns.** Registers of size 1 and small repair buffers drove
+long wires in the rings and zone adders. ``repair_design`` runs on
+sign-off's own SPEF of release 1.0 with a 20% margin, so it aims at 0.8 ns,
+and sizes up drivers or adds buffers on every net over that. The case
+analysis of ``scan_mode`` is lifted for this step: its tree to the clock
+gates' test enables and the reset bypass muxes is constant in the router's
+constraints, so the 1.0 flow never judged its slew, while sign-off does in
+every mode. The router's own extraction read the slew of some long nets
+0.3 to 0.5 ns under sign-off's, and a first trial that started from it left
+106 pins over the limit, so the start uses sign-off's SPEF.
+
+**The zone-to-lane wires.** The wire from ``u_core.g_zone[3].u_zone_sum``
+to lane 23 loads an ``sg13g2_xor2_1`` with 124 fF. The slew repair resizes
+or buffers such drivers, and the routed repair then routes its late long
+nets again on faster layers and repairs setup toward a margin of
+``ECO_SETUP_MARGIN`` (0.32 ns on the router's extraction, which read setup
+0.06 to 0.07 ns above sign-off's).
+
+**Hold at the SRAM pins.** The input ring's wrapper registers sit beside
+their macros, and the macros are clocked 0.3 ns early, so their data pins
+met hold by as little as 0.056 ns. The ECO puts one
+``sg13g2_dlygate4sd1_1`` in front of each SRAM input and each scan data
+input whose hold slack is under 0.18 ns and whose setup slack is over
+1.5 ns, at the pin, so that the driver's other loads keep their setup
+slack. This runs on sign-off's SPEF at the start and again, on the
+router's own extraction of each corner, after the routed repair, because
+registers that the slew repair sized up shorten their scan paths, whose
+hold the routed repair leaves at 0.075 ns where the register's functional
+loads need their setup margin.
+
+**Routing.** The changed nets lose their wires and are routed again from an
+incremental global route. The repair of ``tools/eco_repair.tcl`` then runs
+the router's own loop of timing repair, routing and extraction, with the
+margins above and no rebuilt logic (``-skip_pin_swap``).
+Rounds
+------
+
+Every round was judged with ``signoff run signoff/ldpc_dec_eco1.toml
+--only timing,electrical,frozen`` on its own ``--out``, before any whole
+run. Trials ran in ``build/ldpc_dec_eco1_try`` (``make eco-files
+ECO_BUILD=...``); the trials of one folder overwrote each other, so only
+the figures below were kept.
+
+=========  =============================================  ========  ======  ==========  ========
+round      change                                         setup     hold    slew pins   frozen
+                                                          (ns)      (ns)    over 1.0
+=========  =============================================  ========  ======  ==========  ========
+1.0        release 1.0 (``build/signoff/eco_base``)       +0.107    +0.055  11,779      (start)
+r1         first round: start on sign-off's SPEF, hold    +0.323    +0.101  22          pass
+           margin 0.20, 319 delay cells at SRAM pins
+r2         start on the router's extraction, hold         +0.340    +0.150  106         pass
+           margin 0.25, 509 delay cells
+try5       sign-off's SPEF again, ``scan_mode`` case      +0.208    +0.088  3           fail
+           lifted for the slew repair, setup margin 0.28,
+           decoupling cells
+try6       a second slew repair at a 30% margin after     not run   not run not run     not run
+           the routed repair; the router read setup
+           +0.178 and hold +0.075 and the round was
+           dropped
+try7       delay cells at scan data pins too, at the      +0.284    +0.144  0           pass
+           start and after the routed repair; clock
+           cells locked; setup margin 0.32
+=========  =============================================  ========  ======  ==========  ========
+
+The 22 pins of r1 were all on the ``scan_mode`` tree, which the router's
+constraints hold at 0 and so never repair. r2 left 106 pins over, 86 of
+them on nets of the zone adders and the check ring that its own extraction
+read 0.3 to 0.5 ns faster than sign-off's. try5 failed the frozen clock
+tree: the routed repair's legalization had moved five leaf buffers of the
+``clk`` tree by up to 1.92 um, and from try7 on the clock tree's cells are
+locked for the whole round. Its hold of +0.088 ns was on scan paths in the
+zone adders, such as ``sum[52]`` into the scan data pin of ``sum[54]``,
+where the slew repair had sized the launching register up. try4, not in
+the table, stopped in its round: the route after the decoupling cells left
+one violation and extraction refused the layout. From then on the round
+routes again until the router's report is empty, up to four calls.
+Density
+-------
+
+Release 1.0 was never held to the kit's density rules. The kit's density
+deck (``run_drc.py --density_only``) on its GDS found Activ at 34.6%
+(AFil.g, at least 35%), every metal from Metal1 to Metal5 between 17.1%
+and 28.6% (Mn.j, at least 35%), TopMetal1 at 11.8% and TopMetal2 at 21.8%
+(TM1.c and TM2.c, at least 25%), and Metal2 to Metal5 under 25% in local
+windows. Four fills were tried, each judged by the same deck on a round's
+GDS, the last ones by sign-off's own ``drc`` with ``density = true``:
+
+=======  ===================================================  ======  ======  ======  ======  ======  ======  ======
+attempt  fill                                                 Activ   Metal1  Metal2  Metal3  Metal4  Metal5  TM1/2
+=======  ===================================================  ======  ======  ======  ======  ======  ======  ======
+none     release 1.0                                          34.6    28.6    18.9    26.4    24.7    17.1    fail
+1        the platform's metal fill (r1)                       34.8    29.2    22.7    29.6    29.2    28.4    pass
+2        decoupling cells in the rows, metal bars of 2 um by  pass    pass    25.8    31.3    32.7    34.1    pass
+         2 to 5 um at 0.8 um from other fill and 0.6 um
+         from wires (try3)
+3        bars up to 10 um long (try5, try7)                   pass    pass    26.9    31.9    33.8    pass    pass
+4        squares and bars of 2 to 5 um on both sides (try7)   pass    pass    28.0    32.3    34.5    pass    pass
+=======  ===================================================  ======  ======  ======  ======  ======  ======  ======
+
+The decoupling cells (``sg13g2_decap_8`` and ``_4``) take every gap of four
+sites or more, where the fill cells had only their rails on Metal1 and less
+Activ. They are placed before the round's last route, which then leaves no
+violation, and sign-off's DRC found no Metal1 spacing marker (M1.b) around
+them. The metal fill is the stock flow's ``density_fill`` with
+``eco/fill.json``.
+
+Attempt 3 broke the kit's MFil.a2, which allows no fill shape longer than
+5 um: sign-off's DRC on try7 found 28,663 such markers on Metal2 to Metal5
+and nothing else. A variant of it with 0.65 and 0.45 um of spacing brought
+Metal4 over 35% (Metal2 28.5%, Metal3 32.8%) but had the same long shapes,
+and was not kept. Attempt 4 keeps every shape within 5 um.
+
+Sign-off's ``drc`` on attempt 4 (``--only drc``, on the DEF that the
+release rebuilds) found no marker of the main rules, and only the density
+rules M2.j, M3.j, M4.j and M2Fil.h (twelve windows) failing. Metal2 carries
+the pin access and most horizontal wires, and a fill shape needs a free
+gap of 3.2 um across, so the fill finds few places; Metal3 and Metal4 run
+the long wires over the rings. More metal there would need wider spacing
+of the signal wires or a lower utilization, which are changes to the
+frozen layout. The four rules stand in ``signoff/pending`` with the
+figures of attempt 4.
+Before and after
+----------------
+
+The figures after the ECO are those of whole run 6, ``make signoff
+ECO=eco1 SIGNOFF_FLAGS=--record`` on a clean clone of commit ``04fd467``
+(``runs/release-1.1.rst``); the figures before are those of whole run 5
+and ``build/signoff/eco_base`` on the same release 1.0 layout.
+
+===============================================  ====================  ====================
+figure                                           release 1.0           release 1.1
+===============================================  ====================  ====================
+pins over a 1.0 ns slew, slow corner             11,779                0 (worst 0.987 ns)
+setup WNS, func and bist, slow corner            +0.107 ns             +0.284 ns
+setup TNS                                        0                     0
+hold WNS, every mode, fast corner                +0.055 ns             +0.144 ns
+standard cell area, fill aside                   1,966,937 um2         2,175,564 um2
+cells added, removed, resized, moved             (start)               16,080, 25, 2,517, 1,005
+nets rerouted                                    (start)               40,160
+power at peak load, typical corner               214.46 mW             222.23 mW
+static drop at peak load, worse rail             0.69% (8.23 mV)       0.71% (8.51 mV)
+static drop at 1.25 times peak, worse rail       0.86%                 0.89%
+worst supply segment at 1.25 times peak          0.757 (VDD Metal1)    1.041 (VSS Metal1)
+worst supply segment at 1.32 V and 125 C         0.826                 1.135
+clock insertion, slow corner                     2.254 ns              2.304 ns
+``s_axi_aclk`` against ``clk``                   0.185 ns              0.192 ns
+===============================================  ====================  ====================
+
+The cells added count the decoupling cells that replace fill cells, the
+delay cells (2,948 at the start and 20 after the routed repair) and the
+buffers of the slew repair, and the 25 removed are the halt net's chain.
+The sign-off counts the nets whose wires differ from the start's, which
+includes nets that the router moved to make way.
+
+The supply segments are fractions of the allowance of ``make check-em``
+(42% of the LEF's DC limit at 1.25 times peak power). Release 1.1 breaks it
+on two Metal1 rails, a ``VSS`` one at (3844.38, 1005.48) already at the
+typical current and a ``VDD`` one at (3261.92, 215.46) at the 1.32 V,
+125 C current. The ECO's cells draw 3.6% more power, and more of it along
+these rails between the grid's straps, which the ECO left as they were.
+The miss stands in ``signoff/pending`` (``em_current``). A fix would add
+Metal2 or Metal5 straps over those rows or spread the new cells, and was
+not tried in this release.
+
+The first EM step of whole run 6 could not run: the ECO's run names two
+DEF files among its inputs, its start and its layout, and the check
+expected one. ``scripts/em_check.py`` now takes the DEF of its ``--def``
+among several (bad case ``tests/cases/em_def_two``), and the figures
+above are from the check run again on the same sign-off runs.
+
+Worst paths
+-----------
+
+Written by ``scripts/worst_paths.py`` from whole run 6. Setup now binds on
+the input ring's SRAM read data into its wrapper registers and on the
+zone adders, and hold on the configuration registers into the sequencer
+and threshold units, which cross from ``s_axi_aclk`` to ``clk``.
+
+.. code-block:: text
+
+   func, setup, binding corner slow_1p08V_125C
+
+   ==========================================  ===================================================  ===============  ==========  =====
+   start point                                 end point                                            unit             slack (ns)  group
+   ==========================================  ===================================================  ===============  ==========  =====
+   u_input_ring.g_bank[8].u_sram.u_macro       u_input_ring.g_bank[8].u_sram.read_data[1]$_DFF_P_   input_ring.sram  +0.284      clk
+   u_input_ring.g_bank[8].u_sram.u_macro       u_input_ring.g_bank[8].u_sram.read_data[12]$_DFF_P_  input_ring.sram  +0.300      clk
+   u_core.u_check_ring.value[0]$_DFF_P_        u_core.g_zone[2].u_zone_sum.sum[58]$_DFF_P_          core.zone_sum    +0.301      clk
+   u_input_ring.g_bank[9].u_sram.u_macro       u_input_ring.g_bank[9].u_sram.read_data[13]$_DFF_P_  input_ring.sram  +0.301      clk
+   u_core.u_sequencer.pass_variable$_DFF_PP0_  u_core.g_zone[3].u_zone_sum.sum[167]$_DFF_P_         core.zone_sum    +0.309      clk
+   ==========================================  ===================================================  ===============  ==========  =====
+
+   func, hold, binding corner fast_1p32V_m40C
+
+   ==========================================  ======================================================  ====================  ==========  =====
+   start point                                 end point                                               unit                  slack (ns)  group
+   ==========================================  ======================================================  ====================  ==========  =====
+   u_axi_regs.cfg_bf_threshold[2]$_DFFE_PP1P_  u_core.u_sequencer.bf_limit[3]$_DFFE_PP0P_              core.sequencer        +0.144      clk
+   u_axi_regs.cfg_t2[2]$_DFFE_PP0P_            u_core.u_threshold_adapt.threshold_weak[2]$_DFFE_PP0P_  core.threshold_adapt  +0.175      clk
+   u_input_ring.llr_data_pin[45]$_DFF_P_       u_input_ring.g_bank[1].u_sram.u_macro                   input_ring.sram       +0.175      clk
+   u_input_ring.llr_data_pin[5]$_DFF_P_        u_input_ring.g_bank[0].u_sram.u_macro                   input_ring.sram       +0.177      clk
+   u_axi_regs.cfg_levels[40]$_DFFE_PP1P_       u_core.u_sequencer.levels[40]$_DFFE_PP0P_               core.sequencer        +0.179      clk
+   ==========================================  ======================================================  ====================  ==========  =====
+
+   shift, setup, binding corner slow_1p08V_125C
+
+   ================  ======================================  ========  ==========  ==========
+   start point       end point                               unit      slack (ns)  group
+   ================  ======================================  ========  ==========  ==========
+   s_axi_araddr[11]  u_axi_regs.s_axi_rdata[15]$_DFFE_PP0P_  axi_regs  +19.552     s_axi_aclk
+   s_axi_araddr[6]   u_axi_regs.s_axi_rdata[3]$_DFFE_PP0P_   axi_regs  +20.023     s_axi_aclk
+   s_axi_araddr[6]   u_axi_regs.s_axi_rdata[1]$_DFFE_PP0P_   axi_regs  +20.154     s_axi_aclk
+   s_axi_araddr[11]  u_axi_regs.s_axi_rdata[23]$_DFFE_PP0P_  axi_regs  +20.175     s_axi_aclk
+   s_axi_araddr[6]   u_axi_regs.s_axi_rdata[2]$_DFFE_PP0P_   axi_regs  +20.188     s_axi_aclk
+   ================  ======================================  ========  ==========  ==========
+
+   shift, hold, binding corner fast_1p32V_m40C
+
+   ==========================================  ======================================================  ====================  ==========  =====
+   start point                                 end point                                               unit                  slack (ns)  group
+   ==========================================  ======================================================  ====================  ==========  =====
+   u_axi_regs.cfg_bf_threshold[2]$_DFFE_PP1P_  u_core.u_sequencer.bf_limit[3]$_DFFE_PP0P_              core.sequencer        +0.144      clk
+   u_axi_regs.cfg_t2[2]$_DFFE_PP0P_            u_core.u_threshold_adapt.threshold_weak[2]$_DFFE_PP0P_  core.threshold_adapt  +0.175      clk
+   u_input_ring.llr_data_pin[45]$_DFF_P_       u_input_ring.g_bank[1].u_sram.u_macro                   input_ring.sram       +0.175      clk
+   u_input_ring.llr_data_pin[5]$_DFF_P_        u_input_ring.g_bank[0].u_sram.u_macro                   input_ring.sram       +0.177      clk
+   u_axi_regs.cfg_levels[40]$_DFFE_PP1P_       u_core.u_sequencer.levels[40]$_DFFE_PP0P_               core.sequencer        +0.179      clk
+   ==========================================  ======================================================  ====================  ==========  =====
+
+   bist, setup, binding corner slow_1p08V_125C
+
+   ==========================================  ===================================================  ===============  ==========  =====
+   start point                                 end point                                            unit             slack (ns)  group
+   ==========================================  ===================================================  ===============  ==========  =====
+   u_input_ring.g_bank[8].u_sram.u_macro       u_input_ring.g_bank[8].u_sram.read_data[1]$_DFF_P_   input_ring.sram  +0.284      clk
+   u_input_ring.g_bank[8].u_sram.u_macro       u_input_ring.g_bank[8].u_sram.read_data[12]$_DFF_P_  input_ring.sram  +0.300      clk
+   u_core.u_check_ring.value[0]$_DFF_P_        u_core.g_zone[2].u_zone_sum.sum[58]$_DFF_P_          core.zone_sum    +0.301      clk
+   u_input_ring.g_bank[9].u_sram.u_macro       u_input_ring.g_bank[9].u_sram.read_data[13]$_DFF_P_  input_ring.sram  +0.301      clk
+   u_core.u_sequencer.pass_variable$_DFF_PP0_  u_core.g_zone[3].u_zone_sum.sum[167]$_DFF_P_         core.zone_sum    +0.309      clk
+   ==========================================  ===================================================  ===============  ==========  =====
+
+   bist, hold, binding corner fast_1p32V_m40C
+
+   ==========================================  ======================================================  ====================  ==========  =====
+   start point                                 end point                                               unit                  slack (ns)  group
+   ==========================================  ======================================================  ====================  ==========  =====
+   u_axi_regs.cfg_bf_threshold[2]$_DFFE_PP1P_  u_core.u_sequencer.bf_limit[3]$_DFFE_PP0P_              core.sequencer        +0.144      clk
+   u_axi_regs.cfg_t2[2]$_DFFE_PP0P_            u_core.u_threshold_adapt.threshold_weak[2]$_DFFE_PP0P_  core.threshold_adapt  +0.175      clk
+   u_input_ring.llr_data_pin[45]$_DFF_P_       u_input_ring.g_bank[1].u_sram.u_macro                   input_ring.sram       +0.175      clk
+   u_input_ring.llr_data_pin[5]$_DFF_P_        u_input_ring.g_bank[0].u_sram.u_macro                   input_ring.sram       +0.177      clk
+   u_axi_regs.cfg_levels[40]$_DFFE_PP1P_       u_core.u_sequencer.levels[40]$_DFFE_PP0P_               core.sequencer        +0.179      clk
+   ==========================================  ======================================================  ====================  ==========  =====
