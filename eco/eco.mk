@@ -138,3 +138,11 @@ eco-files: $(ECO_FINAL)/$(DESIGN).def
 check-eco: eco
 	python3 scripts/check_routed.py --drc-report $(ECO_REPORTS)/eco_route_drc.rpt \
 	  --report $(ECO_LOGS)/6_report.json --pending signoff/pending
+
+# Picture of the ECO's routed layout, after make eco
+.PHONY: picture-eco
+picture-eco:
+	test -f $(ECO_FINAL)/$(DESIGN).def
+	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(ECO_FINAL)/$(DESIGN).def) IMAGE=$(abspath doc/layout_routed_eco1.png) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	  $(PICTURE_EXE) -gui -no_init -threads $(PNR_THREADS) flow/picture.tcl
