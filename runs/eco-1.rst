@@ -273,11 +273,12 @@ The supply segments are fractions of the allowance of ``make check-em``
 (42% of the LEF's DC limit at 1.25 times peak power). Release 1.1 breaks it
 on two Metal1 rails, a ``VSS`` one at (3844.38, 1005.48) already at the
 typical current and a ``VDD`` one at (3261.92, 215.46) at the 1.32 V,
-125 C current. The ECO's cells draw 3.6% more power, and more of it along
-these rails between the grid's straps, which the ECO left as they were.
-The miss stands in ``signoff/pending`` (``em_current``). A fix would add
-Metal2 or Metal5 straps over those rows or spread the new cells, and was
-not tried in this release.
+125 C current. The ECO's cells draw 3.6% more power (7.8 mW; the 2,968
+delay cells of the ECO take 1.2 mW of it), and the grid's straps are
+those of release 1.0. Which cells load those two rails was not analysed,
+and no fix was tried: the miss was found by the last run of the session.
+It stands in ``signoff/pending`` (``em_current``). More straps over those
+rows, or the new cells spread along them, are the fixes to try first.
 
 The first EM step of whole run 6 could not run: the ECO's run names two
 DEF files among its inputs, its start and its layout, and the check
