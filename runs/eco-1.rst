@@ -276,7 +276,7 @@ typical current and a ``VDD`` one at (3261.92, 215.46) at the 1.32 V,
 125 C current. The ECO's cells draw 3.6% more power (7.8 mW; the 2,968
 delay cells of the ECO take 1.2 mW of it), and the grid's straps are
 those of release 1.0. Which cells load those two rails was not analysed,
-and no fix was tried: the miss was found by the last run of the session.
+and no fix was tried for this release.
 It stands in ``signoff/pending`` (``em_current``). More straps over those
 rows, or the new cells spread along them, are the fixes to try first.
 
