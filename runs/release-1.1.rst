@@ -142,7 +142,8 @@ CI
 ``.ci/run`` on a clean clone of commit ``cbe8f4c`` passed 17 of 17 steps
 in 2,160 s with an empty ``HOME``, with the ECO built and checked
 (``check-eco``: 0 router violations, setup +0.319 ns and hold +0.228 ns on
-the flow's own final report) in 1,192 s. The machine ran the sign-off of
-this release beside it. The commits after it fix the EM and hand-off
-scripts for an ECO's two DEF files, each with a bad case, and change
-documents and run records; their self-tests passed on the working tree.
+the flow's own final report) in 1,192 s. On a clean clone of ``f032c19``,
+which holds the EM and hand-off fixes with their bad cases, it passed 17
+of 17 in 2,084 s, the ECO step in 1,050 s. The machine ran the sign-off of
+this release beside both. The commits after ``f032c19`` change only
+documents, run records and the reasons in ``signoff/pending``.
