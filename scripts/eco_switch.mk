@@ -28,6 +28,9 @@ EM_SIGNOFF_DIR = build/signoff/em_ir_$(ECO_NAME)
 EM_FAST_DIR = build/signoff/em_fast_$(ECO_NAME)
 EM_SLOW_DIR = build/signoff/em_slow_$(ECO_NAME)
 EM_DEF = $(ECO_FINAL)/$(DESIGN).def
+# The solver's Metal1 rail currents break Kirchhoff's current law on this
+# layout (signoff/pending, em_current): the rail model judges the rails
+EM_RAIL_CURRENTS = model
 
 # Clock and floorplan checks
 CLOCK_REPORT = $(ECO_BUILD)/reports/clocks.rpt

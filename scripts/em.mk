@@ -33,6 +33,12 @@ EM_DROP_LIMIT ?= 2.0
 EM_TRUNK_RULE ?= clock_trunk
 EM_TAPER_LIMIT ?= 3.78
 
+# The rails are judged by the solver's segment currents, or by the rail
+# model (each rail a chain of resistors between its via stacks, fed by the
+# power of each cell) where signoff/pending gives the solver's rail currents
+# a 'tool:' row
+EM_RAIL_CURRENTS ?= solver
+
 EM_CHECK = python3 scripts/em_check.py --scale $(EM_SCALE) --density-fraction $(EM_DENSITY_FRACTION) \
   --drop-limit $(EM_DROP_LIMIT) --taper-limit $(EM_TAPER_LIMIT)
 
@@ -46,28 +52,31 @@ em-corner-signoff:
 	  --out $(EM_SLOW_DIR) -j $(EM_SIGNOFF_JOBS)
 
 check-em:
-	$(EM_CHECK) --signoff $(EM_SIGNOFF_DIR) --fast-signoff $(EM_FAST_DIR) --slow-signoff $(EM_SLOW_DIR) \
+	$(EM_CHECK) --rail-currents $(EM_RAIL_CURRENTS) \
+	  --signoff $(EM_SIGNOFF_DIR) --fast-signoff $(EM_FAST_DIR) --slow-signoff $(EM_SLOW_DIR) \
 	  --leakage-liberty $(EM_LEAKAGE_LIBERTY) --def $(EM_DEF) --tech-lef $(EM_TECH_LEF) \
 	  --cell-lef $(EM_CELL_LEFS) --liberty $(EM_LIBERTY) --clocks $(EM_CLOCKS) --trunk-rule $(EM_TRUNK_RULE)
 
-# Each bad case overlays em_good with its own files, may list files to
-# remove, and holds in expect a text that its FAIL line must contain
+# Each case overlays em_good with its own files, may list files to remove
+# and give more options in args. A bad case holds in expect a text that its
+# FAIL line must contain; a case with a file pass must pass, as em_good does.
 EM_CASE_DIR = tests/cases
-EM_BAD_CASES = $(filter-out $(EM_CASE_DIR)/em_good,$(wildcard $(EM_CASE_DIR)/em_*))
+EM_GOOD_CASES = $(EM_CASE_DIR)/em_good $(patsubst %/pass,%,$(wildcard $(EM_CASE_DIR)/em_*/pass))
+EM_BAD_CASES = $(filter-out $(EM_GOOD_CASES),$(wildcard $(EM_CASE_DIR)/em_*))
 EM_SELFTEST_DIR = build/em_selftest
 
 check-em-selftest:
 	@rm -rf $(EM_SELFTEST_DIR) && mkdir -p $(EM_SELFTEST_DIR)
 	@failed=0; \
-	for source in $(EM_CASE_DIR)/em_good $(EM_BAD_CASES); do \
+	for source in $(EM_GOOD_CASES) $(EM_BAD_CASES); do \
 	  name=$$(basename $$source); work=$(EM_SELFTEST_DIR)/$$name; \
 	  cp -r $(EM_CASE_DIR)/em_good $$work && cp -r $$source/. $$work/; \
 	  if [ -f $$work/remove ]; then (cd $$work && rm -f $$(cat remove)); fi; \
 	  $(EM_CHECK) --signoff $$work --fast-signoff $$work/fast --slow-signoff $$work/slow \
 	    --leakage-liberty $$work/leak_low.lib $$work/leak_high.lib --def $$work/block.def --tech-lef $$work/tech.lef \
 	    --cell-lef $$work/cells.lef --liberty $$work/cells.lib --clocks clk --trunk-rule trunk \
-	    > $$work.log 2>&1; status=$$?; \
-	  if [ $$name = em_good ]; then \
+	    $$(cat $$work/args 2>/dev/null) > $$work.log 2>&1; status=$$?; \
+	  if [ $$name = em_good ] || [ -f $$source/pass ]; then \
 	    if [ $$status -eq 0 ]; then echo "em-selftest: $$name passes"; \
 	    else echo "em-selftest: FAIL $$name does not pass, see $$work.log"; failed=1; fi; \
 	  elif [ $$status -eq 0 ]; then \
@@ -79,4 +88,4 @@ check-em-selftest:
 	  fi; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "em-selftest: FAIL"; exit 1; fi; \
-	echo "em-selftest: PASS, $(words $(EM_BAD_CASES)) bad cases fail"
+	echo "em-selftest: PASS, $(words $(EM_GOOD_CASES)) good cases pass and $(words $(EM_BAD_CASES)) bad cases fail"

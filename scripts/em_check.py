@@ -93,7 +93,7 @@ def read_tech_lef(path):
 
 
 def parse_layer(name, statements, path, order):
-    layer = {"type": None, "width": None, "spacing": None, "dc": None, "order": order}
+    layer = {"type": None, "width": None, "spacing": None, "dc": None, "order": order, "resistance": None}
     for statement in statements:
         if not statement:
             continue
@@ -115,6 +115,10 @@ def parse_layer(name, statements, path, order):
                 fail_input(path, f"{name} SPACINGTABLE not read: {' '.join(statement)}")
             if layer["spacing"] is None or value < layer["spacing"]:
                 layer["spacing"] = value
+        elif keyword == "RESISTANCE":
+            # Ohms a square on a routing layer, ohms a cut on a cut layer
+            value = statement[2] if len(statement) == 3 and statement[1].upper() == "RPERSQ" else statement[1]
+            layer["resistance"] = number(value, path, f"{name} RESISTANCE")
         elif keyword == "DCCURRENTDENSITY":
             if len(statement) != 3 or statement[1].upper() != "AVERAGE":
                 fail_input(path, f"{name} DCCURRENTDENSITY not read: {' '.join(statement)}")
@@ -970,7 +974,11 @@ def on_cell_pin(cells, layer, point, margin=1e-4):
     return None
 
 
-def check_currents(net, path, metal, cuts, cells, layers, feed_boxes, args):
+def check_currents(net, path, metal, cuts, cells, layers, feed_boxes, args, rails=None):
+    """Judge the solver's current of each segment and via, and keep the rows along the rails in rails."""
+    rails = rails if rails is not None else {}
+    rails.setdefault("nodes", {})
+    rails.setdefault("other", set())
     failures = []
     between = cut_layers(layers)
     worst = {}
@@ -1012,6 +1020,9 @@ def check_currents(net, path, metal, cuts, cells, layers, feed_boxes, args):
                 off_grid = [point for point in (start, end) if not metal.find(lower, point)]
                 ends = [on_cell_pin(cells, lower, point) for point in off_grid]
                 if all(ends):
+                    for node_layer, point in ((lower, start), (upper, end)):
+                        if node_layer == rails.get("layer"):
+                            rails["other"].add(point)
                     counts["cell link"] += 1
                     if current > links[0]:
                         links[:] = [current, ends[0], off_grid[0]]
@@ -1023,10 +1034,20 @@ def check_currents(net, path, metal, cuts, cells, layers, feed_boxes, args):
                 fail_input(args.tech_lef, f"{lower} has no DCCURRENTDENSITY or WIDTH")
             ratio = scaled / (density * width * args.density_fraction)
             middle = ((start[0] + end[0]) / 2, (start[1] + end[1]) / 2)
-            judge(lower, ratio, f"{lower} segment at ({middle[0]:.2f}, {middle[1]:.2f})", scaled,
+            key = lower
+            if lower == rails.get("layer") and source == "wire" and start[1] == end[1]:
+                # A segment along a rail: count the rows at each of its nodes
+                for point in (start, end):
+                    rails["nodes"].setdefault(point, []).append(current)
+                if args.rail_currents == "model":
+                    key = f"{lower} rails"
+            judge(key, ratio, f"{lower} segment at ({middle[0]:.2f}, {middle[1]:.2f})", scaled,
                   f"mA over {width:.2f} um ({source})")
             continue
 
+        for node_layer, point in ((lower, start), (upper, end)):
+            if node_layer == rails.get("layer"):
+                rails["other"].add(point)
         cut = between.get((lower, upper))
         if cut is None:
             fail_input(path, f"line {line}: {lower} and {upper} are not adjacent")
@@ -1069,8 +1090,14 @@ def check_currents(net, path, metal, cuts, cells, layers, feed_boxes, args):
               f"{links[0] * 1000:.3f} mA into {links[1]} at ({links[2][0]:.2f}, {links[2][1]:.2f})")
     # Judge each layer at the typical current and at the corner current
     corner = args.corner_ratio
-    for layer in sorted(worst, key=lambda name: layers[name]["order"]):
+    for layer in sorted(worst, key=lambda name: (layers[name.split()[0]]["order"], name)):
         ratio, place, current, unit, digits = worst[layer]
+        if layer.endswith(" rails"):
+            # Judged by the rail model instead (--rail-currents model)
+            print(f"em: {net}: {layer:10s} {ratio:6.3f} of the limit typical, {ratio * corner:6.3f} at "
+                  f"{args.corner_label}, {place}, {current:.{digits}f} and {current * corner:.{digits}f} {unit}, "
+                  f"the solver's rail segments, not judged: the rails are judged by the rail model")
+            continue
         verdict = "FAIL" if max(ratio, ratio * corner) > 1.0 else "ok"
         print(f"em: {net}: {layer:10s} {ratio:6.3f} of the limit typical, {ratio * corner:6.3f} at {args.corner_label}, "
               f"{place}, {current:.{digits}f} and {current * corner:.{digits}f} {unit} {verdict}")
@@ -1085,6 +1112,8 @@ def check_currents(net, path, metal, cuts, cells, layers, feed_boxes, args):
     if strays > 0.01 * rows:
         failures.append(f"{net}: {strays} of {rows} rows lie on no wire or via of the DEF, "
                         f"so the DEF is not the one of the ir files")
+    rails["worst"] = {name: value for name, value in worst.items() if name.endswith(" rails")}
+    worst = {name: value for name, value in worst.items() if not name.endswith(" rails")}
     if worst:
         layer = max(worst, key=lambda name: worst[name][0])
         ratio, place, _, _, _ = worst[layer]
@@ -1092,7 +1121,258 @@ def check_currents(net, path, metal, cuts, cells, layers, feed_boxes, args):
               f"{args.corner_label}")
     else:
         failures.append(f"{net}: {path} holds no segment")
+    rails["cuts"] = cuts
     return failures, feed_current
+
+
+# Rail model
+
+def rail_layer(design, layers, net, path):
+    """The lowest routing layer that carries horizontal wires of a supply net: its rails."""
+    wires, _ = parse_special(design["special"][net], design["units"], path)
+    found = [layer for layer, _, start, end in wires
+             if start[1] == end[1] and start[0] != end[0] and layers.get(layer, {}).get("type") == "ROUTING"]
+    if not found:
+        fail_input(path, f"special net {net} has no horizontal wire on a routing layer")
+    return min(found, key=lambda name: layers[name]["order"])
+
+
+def read_instance_power(path, places, tolerance, power):
+    """Total power in W of each placed instance of the power check, by its DEF name."""
+    names = {name.replace("\\", ""): name for name in places}
+    try:
+        file = open(path, newline="")
+    except OSError as error:
+        fail_input(path, f"not readable ({error.strerror})")
+    watts = {}
+    total = 0.0
+    with file:
+        reader = csv.reader(file, delimiter="\t")
+        header = next(reader, None)
+        if header is None or "instance" not in header or "total_w" not in header:
+            fail_input(path, f"unexpected header {header}")
+        name_column, total_column = header.index("instance"), header.index("total_w")
+        for row in reader:
+            if len(row) != len(header):
+                fail_input(path, f"line {reader.line_num} not read: {' '.join(row)}")
+            value = number(row[total_column], path, f"line {reader.line_num}")
+            total += value
+            if row[name_column] not in names:
+                fail_input(path, f"line {reader.line_num}: instance {row[name_column]} is not placed in the DEF")
+            watts[names[row[name_column]]] = value
+    if abs(total * 1000 - power) > tolerance / 100 * power:
+        fail_input(path, f"the instances draw {total * 1000:.2f} mW, not the {power:.2f} mW of the power check")
+    return watts
+
+
+def solve_rail(points, conductances, sinks, injections):
+    """Node voltages of a chain: conductances between neighbours, sinks to the reference, injected currents."""
+    count = len(points)
+    diagonal = [0.0] * count
+    right = list(injections)
+    for index in range(count):
+        diagonal[index] = sinks[index] + (conductances[index - 1] if index else 0.0) \
+            + (conductances[index] if index < count - 1 else 0.0)
+    # Thomas algorithm; the lower and upper diagonals are both -conductance
+    for index in range(1, count):
+        factor = -conductances[index - 1] / diagonal[index - 1]
+        diagonal[index] -= factor * -conductances[index - 1]
+        right[index] -= factor * right[index - 1]
+    voltages = [0.0] * count
+    voltages[-1] = right[-1] / diagonal[-1]
+    for index in range(count - 2, -1, -1):
+        voltages[index] = (right[index] + conductances[index] * voltages[index + 1]) / diagonal[index]
+    return voltages
+
+
+def check_rails(net, design, layers, vias, masters, watts, supply, rails, args, path):
+    """Current along each rail from the cells' own power, each rail a chain of resistors between via stacks."""
+    layer = rails["layer"]
+    failures = []
+    info = layers[layer]
+    if info["resistance"] is None or info["dc"] is None:
+        fail_input(args.tech_lef, f"{layer} has no RESISTANCE RPERSQ or DCCURRENTDENSITY")
+    wires, placed_vias = parse_special(design["special"][net], design["units"], path)
+
+    # The rails: horizontal wires on the rail layer, joined where they touch
+    spans = {}
+    for wire_layer, width, start, end in wires:
+        if wire_layer == layer and start[1] == end[1] and start[0] != end[0]:
+            spans.setdefault((start[1], width), []).append((min(start[0], end[0]), max(start[0], end[0])))
+    rail_list = []
+    for (y, width), pieces in spans.items():
+        pieces.sort()
+        merged = [list(pieces[0])]
+        for low, high in pieces[1:]:
+            if low <= merged[-1][1]:
+                merged[-1][1] = max(merged[-1][1], high)
+            else:
+                merged.append([low, high])
+        rail_list += [{"y": y, "width": width, "span": tuple(piece), "points": {}} for piece in merged]
+    by_y = {}
+    for rail in rail_list:
+        by_y.setdefault(round(rail["y"], 4), []).append(rail)
+
+    def rail_at(x, y, margin=0.0):
+        for rail in by_y.get(round(y, 4), ()):
+            if rail["span"][0] - margin <= x <= rail["span"][1] + margin:
+                return rail
+        return None
+
+    # Via stacks on the rails: the resistance of every cut at the same point
+    stacks = {}
+    for name, point in placed_vias:
+        via = vias.get(name)
+        if via is None:
+            fail_input(path, f"special net {net}: via {name} is in no LEF or DEF")
+        for cut, rects in via["shapes"].items():
+            if layers.get(cut, {}).get("type") == "CUT":
+                if layers[cut]["resistance"] is None:
+                    fail_input(args.tech_lef, f"{cut} has no RESISTANCE")
+                stacks.setdefault(point, [0.0, set(), False])
+                stacks[point][0] += layers[cut]["resistance"] / len(rects)
+                stacks[point][1].add(cut)
+        if layer in via["shapes"]:
+            stacks.setdefault(point, [0.0, set(), False])[2] = True
+    stack_count = 0
+    for point, (ohms, cut_names, on_layer) in stacks.items():
+        rail = rail_at(point[0], point[1]) if on_layer else None
+        if rail is not None:
+            rail["points"].setdefault(point[0], [0.0, 0.0])[0] += 1.0 / ohms
+            stack_count += 1
+
+    # Cells: each one's supply pin on a rail takes its current
+    header = design["special"][net].split(" + ")[0]
+    connected = re.findall(r"\( (\S+) (\S+) \)", header)
+    attached = 0
+    loose = []
+    total = 0.0
+    for instance, (x, y, orientation) in design["places"].items():
+        master = masters.get(design["masters"][instance])
+        if master is None or master["class"].startswith("BLOCK") or not master["supply"]:
+            continue
+        pins = [rect for pin, pin_layer, *rect in master["supply"]
+                if pin_layer == layer and (("*", pin) in connected or (instance, pin) in connected)]
+        if not pins:
+            continue
+        origin = (x / design["units"], y / design["units"])
+        outline = place_rect((0.0, 0.0, *master["size"]), orientation, origin, master["size"])
+        middle = (outline[0] + outline[2]) / 2
+        rail = None
+        for edge in (outline[1], outline[3]):
+            found = rail_at(middle, edge)
+            if found is not None and any(place_rect(rect, orientation, origin, master["size"])[1] - 1e-4 <= edge
+                                         <= place_rect(rect, orientation, origin, master["size"])[3] + 1e-4
+                                         for rect in pins):
+                rail = found
+        current = watts.get(instance, 0.0) / supply
+        if rail is None:
+            if current > 0.0:
+                loose.append((current, instance))
+            continue
+        attached += 1
+        total += current
+        rail["points"].setdefault(middle, [0.0, 0.0])[1] += current
+    print(f"em: {net}: rail model: {len(rail_list)} rails on {layer} at {info['resistance']:g} ohm a square, "
+          f"{stack_count} via stacks, {attached} cells attached, {total * 1000:.2f} mA from the power of each cell")
+    if loose:
+        current, instance = max(loose)
+        failures.append(f"{net}: {len(loose)} cells with power have no {layer} rail under their supply pin, "
+                        f"such as {instance} ({current * 1000:.4f} mA)")
+
+    # Solve each rail and judge its segments
+    worst = None
+    sunk = 0.0
+    stack_currents = {}
+    for rail in rail_list:
+        if not rail["points"]:
+            continue
+        xs = sorted(rail["points"])
+        sinks = [rail["points"][x][0] for x in xs]
+        injections = [rail["points"][x][1] for x in xs]
+        if sum(injections) == 0.0:
+            continue
+        if not any(sinks):
+            failures.append(f"{net}: rail at y {rail['y']:.2f} from x {rail['span'][0]:.2f} carries "
+                            f"{sum(injections) * 1000:.4f} mA and has no via stack")
+            continue
+        conductances = [rail["width"] / (info["resistance"] * max(b - a, 1e-6)) for a, b in zip(xs, xs[1:])]
+        voltages = solve_rail(xs, conductances, sinks, injections)
+        sunk += sum(v * g for v, g in zip(voltages, sinks))
+        for x, voltage, sink in zip(xs, voltages, sinks):
+            if sink:
+                stack_currents[(x, rail["y"])] = voltage * sink
+        for index, conductance in enumerate(conductances):
+            current = abs(voltages[index] - voltages[index + 1]) * conductance
+            if worst is None or current > worst[0]:
+                worst = (current, (xs[index] + xs[index + 1]) / 2, rail["y"], rail["width"])
+    if worst is None:
+        failures.append(f"{net}: the rail model found no current on any rail")
+        return failures, {}
+    current, x, y, width = worst
+    scaled = current * 1000 * args.scale
+    ratio = scaled / (info["dc"] * width * args.density_fraction)
+    corner = args.corner_ratio
+    verdict = "FAIL" if max(ratio, ratio * corner) > 1.0 else "ok"
+    print(f"em: {net}: {layer} rails {ratio:6.3f} of the limit typical, {ratio * corner:6.3f} at {args.corner_label}, "
+          f"rail model segment at ({x:.2f}, {y:.2f}), {scaled:.4f} and {scaled * corner:.4f} mA over {width:.2f} um "
+          f"{verdict}")
+    if ratio > 1.0:
+        failures.append(f"{net} {layer} rail at ({x:.2f}, {y:.2f}) in the rail model, {scaled:.4f} mA over "
+                        f"{width:.2f} um: {ratio:.3f} of the limit")
+    elif ratio * corner > 1.0:
+        failures.append(f"{net} {layer} rail at ({x:.2f}, {y:.2f}) in the rail model, {scaled * corner:.4f} mA over "
+                        f"{width:.2f} um: {ratio * corner:.3f} of the limit at the {args.corner_label} current")
+    if abs(sunk - total) > 1e-6 * max(total, 1e-9) + 1e-12:
+        failures.append(f"{net}: the rail model sinks {sunk * 1000:.4f} mA of {total * 1000:.4f} mA")
+    return failures, {"total": total, "rails": rail_list, "stacks": stack_currents}
+
+
+def compare_rails(net, rails, model, args):
+    """The rail model's current up each via stack against the solver's through the cut above the rails."""
+    failures = []
+    cut = rails["first_cut"]
+    solver = {}
+    seen = set()
+    for items in rails["cuts"].cells.values():
+        for _, record in items:
+            if record["rows"] and record.get("cut") == cut and id(record) not in seen:
+                seen.add(id(record))
+                solver[record["point"]] = solver.get(record["point"], 0.0) + record["current"]
+    pairs = [(solver.get(point, 0.0) - current, point) for point, current in model["stacks"].items()]
+    unmatched = sum(current for point, current in solver.items() if point not in model["stacks"])
+    total = sum(solver.values())
+    gap = abs(total - model["total"]) / model["total"] * 100 if model["total"] else 100.0
+    verdict = "FAIL" if gap > args.rail_model_tolerance else "ok"
+    differences = sorted(abs(difference) for difference, _ in pairs)
+    largest, place = max((abs(difference), point) for difference, point in pairs)
+    print(f"em: {net}: {cut} carries {total * 1000:.2f} mA in the solver's rows, {unmatched * 1000:.2f} mA of it "
+          f"at no via stack of the model, and {model['total'] * 1000:.2f} mA in the rail model, {gap:.2f} % apart "
+          f"(at most {args.rail_model_tolerance} %) {verdict}")
+    print(f"em: {net}: the solver's and the model's current up each of {len(pairs)} via stacks differ by "
+          f"{differences[len(differences) // 2] * 1000:.4f} mA at the median, "
+          f"{differences[len(differences) * 99 // 100] * 1000:.4f} mA at the 99th percentile and "
+          f"{largest * 1000:.4f} mA at most, at ({place[0]:.2f}, {place[1]:.2f}) (not judged)")
+    if gap > args.rail_model_tolerance:
+        failures.append(f"{net}: the rail model puts {model['total'] * 1000:.2f} mA on the rails, and the solver "
+                        f"{total * 1000:.2f} mA through {cut}, {gap:.2f} % apart")
+    return failures
+
+
+def rail_kirchhoff(net, rails, args):
+    """Rail nodes of the solver with two rows, both along the rail, whose currents differ."""
+    broken = [(abs(values[0] - values[1]), point) for point, values in rails["nodes"].items()
+              if len(values) == 2 and point not in rails["other"]]
+    over = [item for item in broken if item[0] > args.rail_kcl_tolerance / 1000]
+    if over:
+        step, point = max(over)
+        print(f"em: {net}: {len(over)} of {len(broken)} solver nodes inside a rail, with no via or cell row, take "
+              f"in and pass on currents more than {args.rail_kcl_tolerance} mA apart, the worst "
+              f"{step * 1000:.4f} mA at ({point[0]:.2f}, {point[1]:.2f}), against Kirchhoff's current law")
+    else:
+        print(f"em: {net}: {len(broken)} solver nodes inside a rail pass on their current within "
+              f"{args.rail_kcl_tolerance} mA")
+    return len(over)
 
 
 # IR drop
@@ -1314,6 +1594,14 @@ def main():
     parser.add_argument("--drop-limit", type=float, default=2.0, help="percent of the supply")
     parser.add_argument("--power-tolerance", type=float, default=2.0,
                         help="percent between the feed current times the supply and the power figure")
+    parser.add_argument("--rail-currents", choices=("solver", "model"), default="solver",
+                        help="judge the rails by the solver's segment currents, or by a model of each rail as a "
+                             "chain of resistors between its via stacks, fed by the power of each cell")
+    parser.add_argument("--rail-model-tolerance", type=float, default=10.0,
+                        help="percent between the rail model's total current and the solver's through the cut "
+                             "above the rails")
+    parser.add_argument("--rail-kcl-tolerance", type=float, default=0.005,
+                        help="mA between the two currents at a solver node inside a rail that are reported")
     parser.add_argument("--leakage-tolerance", type=float, default=1.0,
                         help="percent between the instances' leakage and the leakage figure")
     args = parser.parse_args()
@@ -1371,6 +1659,10 @@ def main():
                 print(f"em:   {name:10s} DC limit {layer['dc']:g} {unit}, "
                       f"allowed {layer['dc'] * args.density_fraction:.3f}")
 
+        watts = None
+        if args.rail_currents == "model":
+            print("em: rails judged by the rail model: each rail a chain of resistors between its via stacks, "
+                  "fed by the power of each cell; the solver's rail segments are shown and not judged")
         for net in args.nets:
             if net not in design["special"]:
                 failures.append(f"the DEF has no special net {net}")
@@ -1388,9 +1680,26 @@ def main():
                 fail_input(args.def_file, f"{net} has no block pin to feed it")
             top = max((layer for layer, _ in pins), key=lambda name: layers[name]["order"])
             feed_boxes = [(layer, box) for layer, box in pins if layer == top]
+            rails = {"layer": rail_layer(design, layers, net, args.def_file)}
+            above = [name for name, layer in layers.items() if layer["type"] == "ROUTING"
+                     and layer["order"] > layers[rails["layer"]]["order"]]
+            if not above:
+                fail_input(args.tech_lef, f"no routing layer above {rails['layer']}")
+            rails["first_cut"] = cut_layers(layers).get(
+                (rails["layer"], min(above, key=lambda name: layers[name]["order"])))
             net_failures, feed = check_currents(net, f"{args.signoff}/ir/{net}.current.csv", metal, cuts, cells,
-                                                layers, feed_boxes, args)
+                                                layers, feed_boxes, args, rails)
             failures += net_failures
+            rail_kirchhoff(net, rails, args)
+            if args.rail_currents == "model":
+                if watts is None:
+                    watts = read_instance_power(f"{args.signoff}/power/instances.tsv", design["places"],
+                                                args.power_tolerance, power)
+                model_failures, model = check_rails(net, design, layers, vias, masters, watts, supply, rails, args,
+                                                    args.def_file)
+                failures += model_failures
+                if model:
+                    failures += compare_rails(net, rails, model, args)
             feed_power = feed * supply * 1000
             gap = abs(feed_power - power) / power * 100
             verdict = "FAIL" if gap > args.power_tolerance else "ok"
