@@ -60,12 +60,16 @@ eco-round: $(ECO_SDC) $(ECO_RCX_SLOW) $(ECO_RCX_FAST)
 	  $(ECO_MAKE) run RUN_SCRIPT=$(abspath $(ECO_ROUND_SCRIPT)) RUN_LOG_NAME_STEM=$(notdir $(ECO_END_DB:.odb=))
 
 # Metal fill, the final database, its reports and the GDS, by the stock
-# flow's finishing steps on the routed database of the ECO. The fill of
-# Metal2 to Metal5 packs squares and bars of 2 to 5 um closer than the
-# platform's, at 0.8 um from each other and 0.6 um from wires (the kit's
-# MFil.b and MFil.c are 0.6 and 0.42), toward the kit's global density of
-# 35%. No side may pass 5 um (MFil.a2).
+# flow's finishing steps on the routed database of the ECO. The flow fills
+# Metal1, Metal5 and the top metals (eco/fill.json). Metal2 to Metal4, where
+# the flow's grid of fill shapes left the kit's global density of 35% unmet,
+# are filled in the GDS's top cell by eco/metal_fill.py: the free area at
+# 0.45 um from the metal (MFil.c, 0.42 um), cut by gaps of 0.6 um (MFil.b)
+# into pieces of at most 5 um a side (MFil.a2) and at least 2 um wide
+# (MFil.a1), in four passes of shifted grids.
 ECO_FILL_CONFIG ?= eco/fill.json
+ECO_FILL_PYTHON ?= $(or $(PYTHON_EXE),python3)
+ECO_FILL_THREADS ?= 4
 .PHONY: eco-finish
 eco-finish:
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(ECO_FINAL)
@@ -74,10 +78,18 @@ eco-finish:
 	cp $(ECO_FINISH_DB:.odb=.sdc) $(ECO_RESULTS)/5_route.sdc
 	cd $(ECO_RESULTS) && rm -f 6_*
 	$(ECO_MAKE) USE_FILL=1 FILL_CONFIG=$(abspath $(ECO_FILL_CONFIG)) do-finish do-gds
-	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/$(DESIGN).def
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/$(DESIGN).gds
+	rm -f $(ECO_FINAL)/$(DESIGN).gds
 	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/$(DESIGN).v
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO_FINAL)/$(DESIGN).sdc
+	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/$(DESIGN).def
+
+# Metal2 to Metal4 fill of the GDS, after the flow's finishing steps
+.PHONY: eco-metal-fill
+eco-metal-fill:
+	$(ECO_FILL_PYTHON) eco/metal_fill.py --gds $(ECO_RESULTS)/6_final.gds --def $(ECO_RESULTS)/6_final.def \
+	  --top $(DESIGN) --out $(ECO_RESULTS)/6_final_fill.gds --threads $(ECO_FILL_THREADS) \
+	  > $(ECO_LOGS)/6_metal_fill.log 2>&1; status=$$?; cat $(ECO_LOGS)/6_metal_fill.log; exit $$status
+	cp $(ECO_RESULTS)/6_final_fill.gds $(ECO_FINAL)/$(DESIGN).gds
 
 # Late and early ends under the release 1.1 margins, on sign-off's
 # parasitics of ECO_LIST_DB, for one mode
@@ -125,17 +137,32 @@ $(ECO_FINISH_STAMP): FORCE
 $(ECO_FINAL)/$(DESIGN).def: $(ECO_ROUND_DB) $(ECO_FINISH_STAMP)
 	$(MAKE) --no-print-directory eco-finish ECO_FINISH_DB=$<
 
-.PHONY: eco eco-files
+ECO_METAL_FILL_STAMP = $(ECO_BUILD)/stamps/metal_fill.sha256
+$(ECO_METAL_FILL_STAMP): FORCE
+	@mkdir -p $(@D)
+	@sha256sum eco/metal_fill.py > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: eco metal fill changed"; fi
+
+$(ECO_FINAL)/$(DESIGN).gds: $(ECO_FINAL)/$(DESIGN).def $(ECO_METAL_FILL_STAMP)
+	$(MAKE) --no-print-directory eco-metal-fill
+
+.PHONY: eco eco-files eco-route-files
 eco:
 	$(MAKE) --no-print-directory final-files
 	$(MAKE) --no-print-directory eco-files
 
-eco-files: $(ECO_FINAL)/$(DESIGN).def
+eco-files: $(ECO_FINAL)/$(DESIGN).def $(ECO_FINAL)/$(DESIGN).gds
+
+# The ECO up to its final report, without the GDS's metal fill
+eco-route-files:
+	$(MAKE) --no-print-directory final-files
+	$(MAKE) --no-print-directory $(ECO_FINAL)/$(DESIGN).def
 
 # Router violations of the ECO's last route, and negative slack of its final
-# report that signoff/pending doesn't list
+# report that signoff/pending doesn't list. It needs no metal fill, so CI
+# leaves that step out.
 .PHONY: check-eco
-check-eco: eco
+check-eco: eco-route-files
 	python3 scripts/check_routed.py --drc-report $(ECO_REPORTS)/eco_route_drc.rpt \
 	  --report $(ECO_LOGS)/6_report.json --pending signoff/pending
 

@@ -17,75 +17,6 @@
         "space_to_non_fill": 1.0
       }
     },
-    "Metal2": {
-      "layer": 10,
-      "datatype": 0,
-      "name": "Metal2",
-      "space_to_outline": 0,
-      "non-opc": {
-        "datatype": 22,
-        "width": [
-          5.0,
-          4.0,
-          3.0,
-          2.0
-        ],
-        "height": [
-          5.0,
-          4.0,
-          3.0,
-          2.0
-        ],
-        "space_to_fill": 0.8,
-        "space_to_non_fill": 0.6
-      }
-    },
-    "Metal3": {
-      "layer": 30,
-      "datatype": 0,
-      "name": "Metal3",
-      "space_to_outline": 0,
-      "non-opc": {
-        "datatype": 22,
-        "width": [
-          5.0,
-          4.0,
-          3.0,
-          2.0
-        ],
-        "height": [
-          5.0,
-          4.0,
-          3.0,
-          2.0
-        ],
-        "space_to_fill": 0.8,
-        "space_to_non_fill": 0.6
-      }
-    },
-    "Metal4": {
-      "layer": 50,
-      "datatype": 0,
-      "name": "Metal4",
-      "space_to_outline": 0,
-      "non-opc": {
-        "datatype": 22,
-        "width": [
-          5.0,
-          4.0,
-          3.0,
-          2.0
-        ],
-        "height": [
-          5.0,
-          4.0,
-          3.0,
-          2.0
-        ],
-        "space_to_fill": 0.8,
-        "space_to_non_fill": 0.6
-      }
-    },
     "Metal5": {
       "layer": 67,
       "datatype": 0,

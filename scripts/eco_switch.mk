@@ -46,7 +46,7 @@ HANDOFF_SIGNOFF_DIR = build/signoff/whole_$(ECO_NAME)
 HANDOFF_EM_FAST_DIR = build/signoff/em_fast_$(ECO_NAME)
 HANDOFF_EM_SLOW_DIR = build/signoff/em_slow_$(ECO_NAME)
 HANDOFF_DB = $(ECO_RESULTS)/6_final.odb
-HANDOFF_GDS = $(ECO_RESULTS)/6_final.gds
+HANDOFF_GDS = $(ECO_RESULTS)/6_final_fill.gds
 HANDOFF_DEF = $(ECO_FINAL)/$(DESIGN).def
 
 endif

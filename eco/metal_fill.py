@@ -1,0 +1,156 @@
+#!/usr/bin/env python3
+"""Metal fill of Metal2 to Metal4 in the top cell of the ECO's GDS.
+
+The free area of each layer, at a margin from its drawn metal, from the die's
+edge and from the macros, is cut by a grid of gaps into pieces of at most
+5 um a side; pieces narrower than 2 um anywhere are opened away. The pieces
+go on the layer's filler datatype in the top cell, as the kit's density rules
+count them. Layers and rules:
+
+    MFil.a1  filler at least 2.0 um wide         opening by half the width
+    MFil.a2  filler at most 5.0 um wide          grid pitch of 5.0 um plus the gap
+    MFil.b   filler 0.6 um from filler           gap of the grid
+    MFil.c   filler 0.42 um from the layer       margin of 0.45 um
+"""
+
+import argparse
+import re
+import sys
+
+import klayout.db as db
+
+# Drawn, pin and filler datatypes of the kit's metal layers
+LAYERS = {"Metal2": 10, "Metal3": 30, "Metal4": 50}
+DRAWN, PIN, FILLER = 0, 2, 22
+
+
+def die_area(path):
+    """Die of the DEF in um."""
+    units = None
+    with open(path) as file:
+        for line in file:
+            match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                units = int(match.group(1))
+            match = re.match(r"\s*DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if match:
+                if units is None:
+                    sys.exit(f"fill: FAIL {path}: DIEAREA before UNITS")
+                return [int(value) / units for value in match.groups()]
+    sys.exit(f"fill: FAIL {path}: no DIEAREA")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Fill Metal2 to Metal4 of a GDS toward the kit's density.")
+    parser.add_argument("--gds", required=True, help="GDS of the layout, without filler on these layers")
+    parser.add_argument("--def", dest="def_file", required=True, help="DEF of the layout, for the die")
+    parser.add_argument("--top", required=True, help="top cell")
+    parser.add_argument("--out", required=True, help="GDS with the fill")
+    parser.add_argument("--macros", default=r"^RM_IHPSG13_", help="cells kept free of fill, a pattern")
+    parser.add_argument("--layers", nargs="+", default=list(LAYERS), choices=list(LAYERS))
+    parser.add_argument("--size", type=float, default=5.0, help="largest side of a fill piece, um")
+    parser.add_argument("--gap", type=float, default=0.6, help="gap between fill pieces, um")
+    parser.add_argument("--width", type=float, default=2.0, help="smallest width of a fill piece, um")
+    parser.add_argument("--space", type=float, default=0.45, help="space to drawn metal, um")
+    parser.add_argument("--edge", type=float, default=1.0, help="space to the die's edge, um")
+    parser.add_argument("--macro-space", type=float, default=1.0, help="space to a macro's outline, um")
+    parser.add_argument("--passes", type=int, default=4, choices=range(1, 5), help="passes, each with a shifted grid")
+    parser.add_argument("--threads", type=int, default=4)
+    args = parser.parse_args()
+
+    layout = db.Layout()
+    layout.read(args.gds)
+    top = layout.cell(args.top)
+    if top is None:
+        sys.exit(f"fill: FAIL {args.gds} has no cell {args.top}")
+    dbu = layout.dbu
+
+    def units(value):
+        return int(round(value / dbu))
+
+    store = db.DeepShapeStore()
+    store.threads = args.threads
+    x0, y0, x1, y1 = (units(value) for value in die_area(args.def_file))
+    die = db.Region(db.Box(x0, y0, x1, y1))
+    inside = db.Region(db.Box(x0, y0, x1, y1).enlarged(-units(args.edge), -units(args.edge)))
+
+    # Macros keep their own metal, and no fill goes over them
+    macros = db.Region()
+    pattern = re.compile(args.macros)
+    count = 0
+    for instance in top.each_inst():
+        if pattern.search(instance.cell.name):
+            macros.insert(instance.bbox())
+            count += 1
+    macros = macros.sized(units(args.macro_space))
+    print(f"fill: die {x0 * dbu:.2f} {y0 * dbu:.2f} {x1 * dbu:.2f} {y1 * dbu:.2f}, {count} macros kept free")
+
+    # Gaps of a grid, which cut the free area into pieces of one cell each.
+    # Each pass shifts the grid, and fills what the earlier ones left.
+    pitch, gap = units(args.size + args.gap), units(args.gap)
+
+    def grid(shift_x, shift_y):
+        lines = db.Region()
+        x = x0 + units(args.edge) + units(args.size) + shift_x
+        while x < x1:
+            lines.insert(db.Box(x, y0, x + gap, y1))
+            x += pitch
+        y = y0 + units(args.edge) + units(args.size) + shift_y
+        while y < y1:
+            lines.insert(db.Box(x0, y, x1, y + gap))
+            y += pitch
+        return lines
+
+    shifts = [(0, 0), (pitch // 2, pitch // 2), (pitch // 4, 3 * pitch // 4), (3 * pitch // 4, pitch // 4)][:args.passes]
+
+    half = units(args.width / 2)
+    failed = False
+    for name in args.layers:
+        number = LAYERS[name]
+        filler = layout.find_layer(number, FILLER)
+        if filler is not None:
+            before = db.Region(top.begin_shapes_rec(filler))
+            if not before.is_empty():
+                print(f"fill: FAIL {name} already has {before.count()} filler shapes: leave the layer out of the "
+                      f"flow's fill")
+                failed = True
+                continue
+        parts = [db.Region(top.begin_shapes_rec(index), store)
+                 for index in (layout.find_layer(number, datatype) for datatype in (DRAWN, PIN)) if index is not None]
+        if not parts:
+            print(f"fill: FAIL the GDS has no {name}")
+            failed = True
+            continue
+        drawn = parts[0]
+        for part in parts[1:]:
+            drawn += part
+        free = inside - drawn.sized(units(args.space)) - macros
+        free.flatten()
+        fill = db.Region()
+        added = []
+        for shift_x, shift_y in shifts:
+            pieces = (free - fill.sized(gap) - grid(shift_x, shift_y)).merged()
+            more = (pieces.sized(-half).sized(half) & pieces).merged()
+            added.append(more.count())
+            fill = fill + more
+        large = fill.with_bbox_max(units(args.size) + 1, None)
+        if not large.is_empty():
+            print(f"fill: FAIL {name}: {large.count()} pieces over {args.size} um")
+            failed = True
+            continue
+        target = layout.layer(number, FILLER)
+        top.shapes(target).insert(fill)
+        drawn_area = drawn.area() * dbu * dbu
+        fill_area = fill.area() * dbu * dbu
+        die_area_um = die.area() * dbu * dbu
+        print(f"fill: {name}: {fill.count()} pieces ({' + '.join(str(count) for count in added)} by pass), drawn {100 * drawn_area / die_area_um:.2f} %, "
+              f"fill {100 * fill_area / die_area_um:.2f} %, together {100 * (drawn_area + fill_area) / die_area_um:.2f} % "
+              f"of the die")
+    if failed:
+        sys.exit("fill: FAIL")
+    layout.write(args.out)
+    print(f"fill: wrote {args.out}")
+
+
+if __name__ == "__main__":
+    main()
