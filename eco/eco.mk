@@ -66,7 +66,8 @@ eco-round: $(ECO_SDC) $(ECO_RCX_SLOW) $(ECO_RCX_FAST)
 # are filled in the GDS's top cell by eco/metal_fill.py: the free area at
 # 0.45 um from the metal (MFil.c, 0.42 um), cut by gaps of 0.6 um (MFil.b)
 # into pieces of at most 5 um a side (MFil.a2) and at least 2 um wide
-# (MFil.a1), in four passes of shifted grids.
+# (MFil.a1), in four passes of shifted grids. The script holds its pieces
+# to those four rules before it writes them.
 ECO_FILL_CONFIG ?= eco/fill.json
 ECO_FILL_PYTHON ?= $(or $(PYTHON_EXE),python3)
 ECO_FILL_THREADS ?= 4
@@ -173,3 +174,26 @@ picture-eco:
 	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(ECO_FINAL)/$(DESIGN).def) IMAGE=$(abspath doc/layout_routed_eco1.png) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
 	  $(PICTURE_EXE) -gui -no_init -threads $(PNR_THREADS) flow/picture.tcl
+
+# The fill script on a small layout of its own: it must pass with the
+# settings of the ECO, and fail when the gap between pieces is taken away
+# (the pieces then join beyond 5 um and touch each other)
+METAL_FILL_SELFTEST_DIR = build/metal_fill_selftest
+.PHONY: metal-fill-selftest
+metal-fill-selftest:
+	@rm -rf $(METAL_FILL_SELFTEST_DIR) && mkdir -p $(METAL_FILL_SELFTEST_DIR)
+	@$(ECO_FILL_PYTHON) tests/cases/metal_fill/make_case.py $(METAL_FILL_SELFTEST_DIR)/case.gds \
+	  $(METAL_FILL_SELFTEST_DIR)/case.def
+	@if $(ECO_FILL_PYTHON) eco/metal_fill.py --gds $(METAL_FILL_SELFTEST_DIR)/case.gds \
+	    --def $(METAL_FILL_SELFTEST_DIR)/case.def --top fill_case --out $(METAL_FILL_SELFTEST_DIR)/good.gds \
+	    > $(METAL_FILL_SELFTEST_DIR)/good.log 2>&1; then \
+	  echo "metal-fill-selftest: good case passes: $$(grep -c '^fill: Metal' $(METAL_FILL_SELFTEST_DIR)/good.log) layers filled"; \
+	else echo "metal-fill-selftest: FAIL good case, see $(METAL_FILL_SELFTEST_DIR)/good.log"; exit 1; fi
+	@if $(ECO_FILL_PYTHON) eco/metal_fill.py --gds $(METAL_FILL_SELFTEST_DIR)/case.gds \
+	    --def $(METAL_FILL_SELFTEST_DIR)/case.def --top fill_case --out $(METAL_FILL_SELFTEST_DIR)/bad.gds --gap 0 \
+	    > $(METAL_FILL_SELFTEST_DIR)/bad.log 2>&1; then \
+	  echo "metal-fill-selftest: FAIL the case without gaps passes"; exit 1; \
+	elif grep -q "^fill: FAIL Metal2: .*pieces over 5.0 um" $(METAL_FILL_SELFTEST_DIR)/bad.log; then \
+	  echo "metal-fill-selftest: case without gaps fails as expected: $$(grep -m1 '^fill: FAIL Metal2' $(METAL_FILL_SELFTEST_DIR)/bad.log)"; \
+	else echo "metal-fill-selftest: FAIL the case without gaps fails without the expected line"; exit 1; fi
+	@echo "metal-fill-selftest: PASS"

@@ -3,11 +3,14 @@
 
 The free area of each layer, at a margin from its drawn metal, from the die's
 edge and from the macros, is cut by a grid of gaps into pieces of at most
-5 um a side; pieces narrower than 2 um anywhere are opened away. The pieces
-go on the layer's filler datatype in the top cell, as the kit's density rules
-count them. Layers and rules:
+5 um a side. Each piece is opened by a square of 2 um; where the result keeps
+2 um of width and 0.6 um of space it stays, and what lies 0.6 um away from it
+gives the largest box inside with sides of 2 um or more, then the largest of
+what lies 0.6 um away from that, and so on. The pieces go on the layer's
+filler datatype in the top cell, as the kit's density rules count them, once
+they have been held to the rules below. Layers and rules:
 
-    MFil.a1  filler at least 2.0 um wide         opening by half the width
+    MFil.a1  filler at least 2.0 um wide         opening, else boxes, of 2.0 um
     MFil.a2  filler at most 5.0 um wide          grid pitch of 5.0 um plus the gap
     MFil.b   filler 0.6 um from filler           gap of the grid
     MFil.c   filler 0.42 um from the layer       margin of 0.45 um
@@ -38,6 +41,54 @@ def die_area(path):
                     sys.exit(f"fill: FAIL {path}: DIEAREA before UNITS")
                 return [int(value) / units for value in match.groups()]
     sys.exit(f"fill: FAIL {path}: no DIEAREA")
+
+
+def largest_rectangle(polygon, least):
+    """The largest box inside a Manhattan polygon with both sides at least least, or None."""
+    if polygon.is_box():
+        box = polygon.bbox()
+        return box if box.width() >= least and box.height() >= least else None
+    # Bands of the polygon between its y coordinates, each a list of x intervals
+    slabs = polygon.decompose_trapezoids(db.Polygon.TD_htrapezoids)
+    ys = sorted({y for slab in slabs for y in (slab.bbox().bottom, slab.bbox().top)})
+    bands = []
+    for low, high in zip(ys, ys[1:]):
+        intervals = sorted((slab.bbox().left, slab.bbox().right) for slab in slabs
+                           if slab.bbox().bottom <= low and slab.bbox().top >= high)
+        bands.append((low, high, intervals))
+    best = None
+    for first in range(len(bands)):
+        covered = bands[first][2]
+        for last in range(first, len(bands)):
+            if last > first:
+                covered = [(max(a, c), min(b, d)) for a, b in covered for c, d in bands[last][2]
+                           if min(b, d) > max(a, c)]
+            if not covered:
+                break
+            height = bands[last][1] - bands[first][0]
+            if height < least:
+                continue
+            for left, right in covered:
+                if right - left >= least and (best is None or (right - left) * height > best.area()):
+                    best = db.Box(left, bands[first][0], right, bands[last][1])
+    return best
+
+
+def rectangles(pieces, least, gap):
+    """Boxes of at least least a side in each piece: the largest, then the largest of what lies
+    a gap away from it, and so on."""
+    boxes = db.Region()
+    for polygon in pieces.each():
+        todo = [polygon]
+        while todo:
+            part = todo.pop()
+            box = largest_rectangle(part, least)
+            if box is None:
+                continue
+            boxes.insert(box)
+            rest = db.Region(part) - db.Region(box.enlarged(gap, gap))
+            todo.extend(rest.each())
+    return boxes
 
 
 def main():
@@ -90,12 +141,17 @@ def main():
     pitch, gap = units(args.size + args.gap), units(args.gap)
 
     def grid(shift_x, shift_y):
+        # Gaps from below the die's edge, so that no cell is wider than the pitch
         lines = db.Region()
         x = x0 + units(args.edge) + units(args.size) + shift_x
+        while x > x0:
+            x -= pitch
         while x < x1:
             lines.insert(db.Box(x, y0, x + gap, y1))
             x += pitch
         y = y0 + units(args.edge) + units(args.size) + shift_y
+        while y > y0:
+            y -= pitch
         while y < y1:
             lines.insert(db.Box(x0, y, x1, y + gap))
             y += pitch
@@ -103,7 +159,6 @@ def main():
 
     shifts = [(0, 0), (pitch // 2, pitch // 2), (pitch // 4, 3 * pitch // 4), (3 * pitch // 4, pitch // 4)][:args.passes]
 
-    half = units(args.width / 2)
     failed = False
     for name in args.layers:
         number = LAYERS[name]
@@ -130,12 +185,38 @@ def main():
         added = []
         for shift_x, shift_y in shifts:
             pieces = (free - fill.sized(gap) - grid(shift_x, shift_y)).merged()
-            more = (pieces.sized(-half).sized(half) & pieces).merged()
+            # Open each piece by a square of the least width, and keep the result where it holds
+            # the width and the gap; elsewhere take boxes
+            least = units(args.width)
+            opened = (pieces.sized(-(least // 2)).sized(least // 2) & pieces).merged()
+            markers = opened.width_check(least).polygons() + opened.space_check(gap).polygons()
+            kept = opened.not_interacting(markers)
+            more = kept + rectangles((pieces - kept.sized(gap)).merged(), least, gap)
+            # Boxes of two pieces that met only at a corner can lie closer than the gap: drop both,
+            # and leave their place to the next pass
+            close = more.space_check(gap)
+            if not close.is_empty():
+                more = more - more.interacting(close.polygons())
             added.append(more.count())
             fill = fill + more
-        large = fill.with_bbox_max(units(args.size) + 1, None)
+        # Hold the pieces to the rules before they are written
+        problems = []
+        large = fill.with_bbox_max(units(args.size) + 1, x1 - x0 + y1 - y0 + 1, False)
         if not large.is_empty():
-            print(f"fill: FAIL {name}: {large.count()} pieces over {args.size} um")
+            problems.append(f"{large.count()} pieces over {args.size} um")
+        narrow = fill.width_check(units(args.width))
+        if not narrow.is_empty():
+            problems.append(f"{narrow.count()} places under {args.width} um wide")
+        close = fill.space_check(units(args.gap))
+        if not close.is_empty():
+            problems.append(f"{close.count()} places under {args.gap} um from other fill")
+        near = fill.separation_check(drawn, units(args.space))
+        if not near.is_empty():
+            problems.append(f"{near.count()} places under {args.space} um from {name}")
+        if problems:
+            places = [pair.bbox().center() for markers in (narrow, close, near) for pair in markers.each()][:3]
+            where = ", ".join(f"({point.x * dbu:.2f}, {point.y * dbu:.2f})" for point in places)
+            print(f"fill: FAIL {name}: " + "; ".join(problems) + (f", at {where}" if where else ""))
             failed = True
             continue
         target = layout.layer(number, FILLER)
