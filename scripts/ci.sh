@@ -28,6 +28,42 @@ step() {
   summary+=("$(printf '%-12s %-5s %6d s' "$name" "$verdict" "$elapsed")")
 }
 
+# Run one step beside the others: its log goes to its file, and
+# join_background prints the log and notes the verdict once it has ended
+background_pids=()
+background_names=()
+background_step() {
+  local name=$1
+  shift
+  echo "ci: [$name] $* (beside the next steps)"
+  rm -f "$LOG_DIR/$name.status"
+  (
+    start=$SECONDS
+    "$@" > "$LOG_DIR/$name.log" 2>&1
+    echo "$? $((SECONDS - start))" > "$LOG_DIR/$name.status"
+  ) &
+  background_pids+=("$!")
+  background_names+=("$name")
+}
+
+join_background() {
+  local index name status elapsed verdict
+  for index in "${!background_pids[@]}"; do
+    name=${background_names[$index]}
+    wait "${background_pids[$index]}"
+    cat "$LOG_DIR/$name.log"
+    if [ -s "$LOG_DIR/$name.status" ] && read -r status elapsed < "$LOG_DIR/$name.status" && [ "$status" = 0 ]; then
+      verdict=pass
+    else
+      verdict=FAIL
+      failed=1
+      elapsed=${elapsed:-0}
+    fi
+    echo "ci: [$name] $verdict in ${elapsed} s, beside the other steps"
+    summary+=("$(printf '%-12s %-5s %6d s' "$name" "$verdict" "$elapsed")")
+  done
+}
+
 # Regenerate the code package and the vectors, which must match the committed ones
 regenerate() {
   python3 model/ldpc_code.py --sv || return 1
@@ -45,7 +81,8 @@ regenerate() {
 
 step model python3 model/test_model.py
 step generated regenerate
-step function signoff run signoff/$DESIGN.toml --only lock,design,bench,mutants,coverage \
+# The bench, mutants and coverage need no layout, so they run beside it
+background_step function signoff run signoff/$DESIGN.toml --only lock,design,bench,mutants,coverage \
   --out build/signoff/function -j "$SIGNOFF_JOBS"
 step flow make --no-print-directory flow
 step supply make --no-print-directory check-supply
@@ -64,6 +101,7 @@ step bist make --no-print-directory bist-netlist-sim
 step selftests make --no-print-directory scan-shift-sim-selftest four-state-sim-selftest \
   bist-netlist-sim-selftest check-floorplan-selftest check-clocks-selftest check-em-selftest \
   handoff-selftest pin-table-selftest metal-fill-selftest
+join_background
 
 echo "ci: summary"
 printf '  %s\n' "${summary[@]}"
