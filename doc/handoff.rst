@@ -27,6 +27,11 @@ sign-off runs (``build/signoff/whole_eco1``, ``em_fast_eco1`` and
 
    make handoff ECO=eco1
 
+Its GDS is ``6_final_fill.gds``, the flow's GDS with Metal2 to Metal4
+filled by ``eco/metal_fill.py``; that fill is in neither the database nor
+the DEF. Its current density report judges the Metal1 rails by the rail
+model (``runs/check-em-3.rst``).
+
 The target ends with ``handoff: PASS`` and exits with 0 only when every
 view was built, read back and found to agree. With route 13 and whole run 4
 it took 267 s on four jobs, most of it in the twelve timing sessions, and

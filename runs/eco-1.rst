@@ -158,26 +158,26 @@ run. Trials ran in ``build/ldpc_dec_eco1_try`` (``make eco-files
 ECO_BUILD=...``); the trials of one folder overwrote each other, so only
 the figures below were kept.
 
-=========  =============================================  ========  ======  ==========  ========
-round      change                                         setup     hold    slew pins   frozen
-                                                          (ns)      (ns)    over 1.0
-=========  =============================================  ========  ======  ==========  ========
-1.0        release 1.0 (``build/signoff/eco_base``)       +0.107    +0.055  11,779      (start)
-r1         first round: start on sign-off's SPEF, hold    +0.323    +0.101  22          pass
+=========  =============================================  ========  =======  ==========  ========
+round      change                                         setup     hold     slew pins   frozen
+                                                          (ns)      (ns)     over 1.0
+=========  =============================================  ========  =======  ==========  ========
+1.0        release 1.0 (``build/signoff/eco_base``)       +0.107    +0.055   11,779      (start)
+r1         first round: start on sign-off's SPEF, hold    +0.323    +0.101   22          pass
            margin 0.20, 319 delay cells at SRAM pins
-r2         start on the router's extraction, hold         +0.340    +0.150  106         pass
+r2         start on the router's extraction, hold         +0.340    +0.150   106         pass
            margin 0.25, 509 delay cells
-try5       sign-off's SPEF again, ``scan_mode`` case      +0.208    +0.088  3           fail
-           lifted for the slew repair, setup margin 0.28,
-           decoupling cells
-try6       a second slew repair at a 30% margin after     not run   not run not run     not run
+try5       sign-off's SPEF again, ``scan_mode`` case      +0.208    +0.088   3           fail
+           lifted for the slew repair, setup margin
+           0.28, decoupling cells
+try6       a second slew repair at a 30% margin after     not run   not run  not run     not run
            the routed repair; the router read setup
            +0.178 and hold +0.075 and the round was
            dropped
-try7       delay cells at scan data pins too, at the      +0.284    +0.144  0           pass
+try7       delay cells at scan data pins too, at the      +0.284    +0.144   0           pass
            start and after the routed repair; clock
            cells locked; setup margin 0.32
-=========  =============================================  ========  ======  ==========  ========
+=========  =============================================  ========  =======  ==========  ========
 
 The 22 pins of r1 were all on the ``scan_mode`` tree, which the router's
 constraints hold at 0 and so never repair. r2 left 106 pins over, 86 of
@@ -199,8 +199,8 @@ deck (``run_drc.py --density_only``) on its GDS found Activ at 34.6%
 (AFil.g, at least 35%), every metal from Metal1 to Metal5 between 17.1%
 and 28.6% (Mn.j, at least 35%), TopMetal1 at 11.8% and TopMetal2 at 21.8%
 (TM1.c and TM2.c, at least 25%), and Metal2 to Metal5 under 25% in local
-windows. Four fills were tried, each judged by the same deck on a round's
-GDS, the last ones by sign-off's own ``drc`` with ``density = true``:
+windows. Six fills were tried, each judged by the same deck on a round's
+GDS, some also by sign-off's own ``drc`` with ``density = true``:
 
 =======  ===================================================  ======  ======  ======  ======  ======  ======  ======
 attempt  fill                                                 Activ   Metal1  Metal2  Metal3  Metal4  Metal5  TM1/2
@@ -212,37 +212,113 @@ none     release 1.0                                          34.6    28.6    18
          from wires (try3)
 3        bars up to 10 um long (try5, try7)                   pass    pass    26.9    31.9    33.8    pass    pass
 4        squares and bars of 2 to 5 um on both sides (try7)   pass    pass    28.0    32.3    34.5    pass    pass
+5        as 4, at 0.6 um from other fill and 0.45 um from     38.3    38.0    29.1    33.3    35.5    39.0    pass
+         wires
+6        the flow's fill on Metal1, Metal5 and the top        38.3    38.0    35.9    37.3    40.9    36.7    pass
+         metals; Metal2 to Metal4 by ``eco/metal_fill.py``
 =======  ===================================================  ======  ======  ======  ======  ======  ======  ======
 
 The decoupling cells (``sg13g2_decap_8`` and ``_4``) take every gap of four
 sites or more, where the fill cells had only their rails on Metal1 and less
 Activ. They are placed before the round's last route, which then leaves no
 violation, and sign-off's DRC found no Metal1 spacing marker (M1.b) around
-them. The metal fill is the stock flow's ``density_fill`` with
-``eco/fill.json``.
+them. The fill of attempts 1 to 5 is the stock flow's ``density_fill``
+with ``eco/fill.json``.
 
 Attempt 3 broke the kit's MFil.a2, which allows no fill shape longer than
 5 um: sign-off's DRC on try7 found 28,663 such markers on Metal2 to Metal5
-and nothing else. A variant of it with 0.65 and 0.45 um of spacing brought
-Metal4 over 35% (Metal2 28.5%, Metal3 32.8%) but had the same long shapes,
-and was not kept. Attempt 4 keeps every shape within 5 um.
+and nothing else. Attempt 4 kept every shape within 5 um, and sign-off's
+``drc`` on it found no marker of the main rules, and only M2.j, M3.j,
+M4.j and M2Fil.h (twelve 800 um windows of Metal2 under 25%) failing.
+Attempt 5 (the kit's MFil.b and MFil.c are 0.6 and 0.42 um) brought
+Metal4 over 35%, and left M2.j, M3.j and M2Fil.h failing.
 
-Sign-off's ``drc`` on attempt 4 (``--only drc``, on the DEF that the
-release rebuilds) found no marker of the main rules, and only the density
-rules M2.j, M3.j, M4.j and M2Fil.h (twelve windows) failing. Metal2 carries
-the pin access and most horizontal wires, and a fill shape needs a free
-gap of 3.2 um across, so the fill finds few places; Metal3 and Metal4 run
-the long wires over the rings. More metal there would need wider spacing
-of the signal wires or a lower utilization, which are changes to the
-frozen layout. The four rules stand in ``signoff/pending`` with the
-figures of attempt 4.
+The flow's fill places shapes of a few fixed sizes on a grid, and that
+was the limit, not the free room. A KLayout count on the GDS of whole
+run 6 (free area at 0.42 um from the metal, opened by 1 um, so that only
+room at least 2 um across is left) gave room for 24.1% more on Metal2
+above its 18.9% of wires, 16.4% more on Metal3 (26.0%) and 32.5% more on
+Metal4 (25.1%), of which the flow's fill used 9.1%, 6.3% and 9.5%. The
+free room is mostly strips between the wires, from 2 to 3 um across, which
+a grid of fixed shapes meets only where they line up.
+
+Attempt 6 fills Metal2 to Metal4 with ``eco/metal_fill.py`` in the GDS's
+top cell, after the flow's finishing steps: the free area at 0.45 um from
+the layer's metal, 1 um from the die's edge and 1 um from the SRAMs, cut
+by gaps of 0.6 um into pieces of at most 5 um a side; each piece opened by
+a square of 2 um, or where that leaves a neck under 2 um or a space under
+0.6 um, the largest boxes of 2 um a side or more that fit 0.6 um apart;
+four passes, each grid shifted, each filling what the earlier ones left.
+The script holds its pieces to the four fill rules (MFil.a1, a2, b and c)
+before it writes them, and ``make metal-fill-selftest`` runs it on a small
+layout of its own and sees it fail with the gaps taken away. On its first
+version, sign-off's ``drc`` passed every density rule and found six
+MFil.a2 markers at the south edge: a shifted grid began its first gap a
+pitch in from the edge, and the script's size guard had passed them
+(``with_bbox_max`` took its second argument as 'inverse'). With both
+mended and the rule checks added (which found diagonal necks in opened
+pieces and two boxes 0.38 um apart), the fill gives Metal2 35.85%,
+Metal3 37.33% and Metal4 40.85%, and sign-off's ``drc`` (``--only drc``
+on that GDS with the ECO's DEF, 1,633 s) passes every rule, density
+included. Whole run 7 judged it again (``runs/release-1.1.rst``).
+
+Supply current of the rails
+---------------------------
+
+Whole run 6 gave two Metal1 rail segments over the allowance of
+``make check-em``: a ``VSS`` one at (3844.38, 1005.48) at 1.041 of it at
+1.25 times peak load, and a ``VDD`` one at (3261.92, 215.46) at 0.963
+(1.135 and 1.050 at the 1.32 V, 125 C current). Their cause was read from
+the ir files of that run (``ir/VSS.current.csv`` and ``VSS.voltage.csv``):
+
+* The cells along that ``VSS`` rail between its via stacks at x = 3812.77
+  and 3851.48 draw 60 uW in all, about 0.05 mA, and the two stacks take
+  0.020 and 0.019 mA up to the straps. Yet the solver gives 0.154 mA on
+  the segment from x = 3844.25 to 3845.67.
+* At the node (3844.25, 1005.48) the solver's rows give 0.0005 mA on one
+  side and 0.154 mA on the other, and no other row (no via, no link into a
+  cell's pin) touches that node. Kirchhoff's current law fails there.
+* Counted over the whole layout, 82,268 of the 556,647 ``VSS`` rail nodes
+  with only two rows, both along the rail, take in and pass on currents
+  more than 5 uA apart, and the imbalances add up to 1,694 mA against the
+  net's 185 mA. ``VDD`` has 108,086 such nodes. The pin voltages show a
+  step of 60 uV within 3 um where the ``VSS`` segment is, and 6 uV over the
+  10 um before it.
+* Release 1.0 has the same (97,492 ``VDD`` nodes; its 0.757 was also such
+  a segment). Release 1.1 with fill cells in place of its 112,295
+  decoupling cells (the DEF changed only in those masters, sign-off's
+  power and ir checks run on it) still has them, with 1,833 mA of summed
+  imbalance on ``VSS`` and its worst rail segment at 0.861.
+
+The solver's Metal1 rail currents are therefore not a measure of the rail
+current here, and the check no longer judges them on release 1.1:
+``scripts/em_check.py --rail-currents model`` (set by ``ECO=eco1``) solves
+each Metal1 rail as a chain of resistors (0.135 ohm a square) between its
+via stacks, each stack a resistance to the straps from its cuts (20 ohm a
+Via1 to Via4 cut, 4 ohm a TopVia1 cut), fed by each cell's own power from
+the power check at the cell's middle. It judges each rail segment against
+the same allowance, shows the solver's figure without judging it, and
+checks that the model's total on the rails is within 10% of the solver's
+current through Via1 (3.4% and 3.8% apart: the solver's absolute currents
+count current that runs down one stack and up another). The current up
+each via stack differs from the solver's by 2 uA at the median and
+21 uA at the 99th percentile; the largest differences, up to 49 uA, lie at
+the stacks next to the five feed points, where the straps are not at one
+potential as the model takes them. Every other layer, and the vias, are
+judged from the solver's rows as before. The row ``em_current`` of
+``signoff/pending`` now starts with 'tool:' and gives this.
+
 Before and after
 ----------------
 
-The figures after the ECO are those of whole run 6, ``make signoff
-ECO=eco1 SIGNOFF_FLAGS=--record`` on a clean clone of commit ``04fd467``
-(``runs/release-1.1.rst``); the figures before are those of whole run 5
-and ``build/signoff/eco_base`` on the same release 1.0 layout.
+The figures after the ECO are those of whole run 7, ``make signoff
+ECO=eco1 SIGNOFF_FLAGS=--record`` on a clean clone of commit ``121f182``
+(``runs/release-1.1.rst``), which equal those of whole run 6 on
+``04fd467`` but for the fill and the EM method; the figures before are
+those of whole run 5 and ``build/signoff/eco_base`` on the same release
+1.0 layout. The clock figures of ``make check-clocks`` come from its own
+extraction of the DEF, which read run 6's DEF with the flow's fill of
+Metal2 to Metal4 (2.304 ns and 0.192 ns) and run 7's without it.
 
 ===============================================  ====================  ====================
 figure                                           release 1.0           release 1.1
@@ -257,28 +333,29 @@ nets rerouted                                    (start)               40,160
 power at peak load, typical corner               214.46 mW             222.23 mW
 static drop at peak load, worse rail             0.69% (8.23 mV)       0.71% (8.51 mV)
 static drop at 1.25 times peak, worse rail       0.86%                 0.89%
-worst supply segment at 1.25 times peak          0.757 (VDD Metal1)    1.041 (VSS Metal1)
-worst supply segment at 1.32 V and 125 C         0.826                 1.135
-clock insertion, slow corner                     2.254 ns              2.304 ns
-``s_axi_aclk`` against ``clk``                   0.185 ns              0.192 ns
+worst supply segment at 1.25 times peak          0.757 (VDD Metal1)    0.546 (VDD Metal1)
+worst supply segment at 1.32 V and 125 C         0.826                 0.595
+density of Metal2, Metal3, Metal4                18.9, 26.4, 24.7%     35.9, 37.3, 40.9%
+clock insertion, slow corner                     2.254 ns              2.295 ns
+``s_axi_aclk`` against ``clk``                   0.185 ns              0.197 ns
 ===============================================  ====================  ====================
 
-The cells added count the decoupling cells that replace fill cells, the
+Release 1.0 has no metal fill, and release 1.1's density is that of the
+kit's deck on its GDS with fill. The cells added count the decoupling cells that replace fill cells, the
 delay cells (2,948 at the start and 20 after the routed repair) and the
 buffers of the slew repair, and the 25 removed are the halt net's chain.
 The sign-off counts the nets whose wires differ from the start's, which
 includes nets that the router moved to make way.
 
 The supply segments are fractions of the allowance of ``make check-em``
-(42% of the LEF's DC limit at 1.25 times peak power). Release 1.1 breaks it
-on two Metal1 rails, a ``VSS`` one at (3844.38, 1005.48) already at the
-typical current and a ``VDD`` one at (3261.92, 215.46) at the 1.32 V,
-125 C current. The ECO's cells draw 3.6% more power (7.8 mW; the 2,968
-delay cells of the ECO take 1.2 mW of it), and the grid's straps are
-those of release 1.0. Which cells load those two rails was not analysed,
-and no fix was tried for this release.
-It stands in ``signoff/pending`` (``em_current``). More straps over those
-rows, or the new cells spread along them, are the fixes to try first.
+(42% of the LEF's DC limit at 1.25 times peak power). Release 1.0's
+figure is the solver's worst rail segment, as judged then; release 1.1's
+Metal1 rails are judged by the rail model (see `Supply current of the
+rails`_), which reads release 1.0 at 0.521 (``VSS``) and 0.488 (``VDD``)
+on the sign-off runs of ``make em-signoff`` and ``em-corner-signoff`` on
+its DEF. The ECO's cells draw 3.6% more power (7.8 mW; the 2,968 delay
+cells of the ECO take 1.2 mW of it), and the grid's straps are those of
+release 1.0.
 
 The first EM step of whole run 6 could not run: the ECO's run names two
 DEF files among its inputs, its start and its layout, and the check
@@ -289,7 +366,8 @@ above are from the check run again on the same sign-off runs.
 Worst paths
 -----------
 
-Written by ``scripts/worst_paths.py`` from whole run 6. Setup now binds on
+Written by ``scripts/worst_paths.py`` from whole run 6, whose slacks whole
+run 7 repeats. Setup now binds on
 the input ring's SRAM read data into its wrapper registers and on the
 zone adders, and hold on the configuration registers into the sequencer
 and threshold units, which cross from ``s_axi_aclk`` to ``clk``.

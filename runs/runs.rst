@@ -33,6 +33,7 @@ eco-r2       2026-12-21  ECO, GDS     +0.340    0.0         +0.150  ECO         
 eco-try5     2026-12-21  ECO, GDS     +0.208    0.0         +0.088  ECO         0          3,486,424          trial
 eco-try7     2026-12-21  ECO, GDS     +0.284    0.0         +0.144  ECO         0          3,624,275          98fca05
 release-1.1  2026-12-22  ECO, GDS     +0.284    0.0         +0.144  ECO         0          3,624,275          04fd467
+release-1.1  2026-12-22  ECO, GDS     +0.284    0.0         +0.144  ECO         0          3,624,275          121f182
 ===========  ==========  ===========  ========  ==========  ======  ==========  =========  =================  ======
 
 For routes 7 to 13 the overflow and area were read afterwards from the
@@ -64,4 +65,9 @@ r1 to try5 ran from working trees with settings that later rounds
 changed; try7 is the round of commit ``98fca05``. Release 1.1 is the same
 round rebuilt by ``make signoff ECO=eco1`` on a clean clone of ``04fd467``
 (whole run 6, ``release-1.1.rst``), with a fill that keeps within 5 um;
-its DEF has the SHA-256 ``34488b17...``.
+its DEF has the SHA-256 ``34488b17...``. The second release 1.1 row is the
+same round with Metal2 to Metal4 filled by ``eco/metal_fill.py`` in the
+GDS, rebuilt by ``make signoff ECO=eco1`` on a clean clone of ``121f182``
+(whole run 7); its DEF (``5debee7d...``) differs from run 6's only in the
+flow's fill of those layers, which it no longer has, and its slacks are
+the same.
