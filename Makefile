@@ -69,6 +69,7 @@ include tools/checks.mk
 include scripts/em.mk
 include scripts/pin_table.mk
 include eco/eco.mk
+include eco2/eco2.mk
 # The release switch sets the hand-off's inputs before its rules are read
 include scripts/eco_switch.mk
 include scripts/handoff.mk
@@ -147,7 +148,8 @@ ci:
 
 # Sign-off: layout to GDS, the whole sign-off run on it, then the project's
 # own checks on the same layout. SIGNOFF_FLAGS=--release applies the
-# release bars, and ECO=eco1 signs off the release 1.1 ECO.
+# release bars, and ECO=eco1 or ECO=eco2 signs off the release 1.1 or 1.2
+# ECO.
 .PHONY: signoff
 signoff:
 	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/signoff.sh

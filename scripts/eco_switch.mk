@@ -1,52 +1,65 @@
 # Release switch
 
-# Empty for release 1.0, or the name of the ECO in eco/eco.mk
+# Empty for release 1.0, or the name of an ECO: eco1 (eco/eco.mk) for
+# release 1.1, eco2 (eco2/eco2.mk) for release 1.2
 ECO ?=
+RELEASE_ECOS = $(ECO) $(ECO2_NAME)
 ifneq ($(strip $(ECO)),)
-ifneq ($(strip $(ECO)),$(ECO_NAME))
-$(error ECO=$(ECO) is not a release: leave ECO empty for release 1.0, or set ECO=$(ECO_NAME))
+ifeq ($(filter $(strip $(ECO)),$(RELEASE_ECOS)),)
+$(error ECO=$(ECO) is not a release: leave ECO empty for release 1.0, or set ECO to one of $(RELEASE_ECOS))
 endif
+endif
+
+ifeq ($(strip $(ECO)),$(ECO))
+SWITCH_BUILD = $(SWITCH_BUILD)
+SWITCH_FINAL = $(SWITCH_FINAL)
+SWITCH_RESULTS = $(SWITCH_RESULTS)
+endif
+ifeq ($(strip $(ECO)),$(ECO2_NAME))
+SWITCH_BUILD = $(ECO2_BUILD)
+SWITCH_FINAL = $(ECO2_FINAL)
+SWITCH_RESULTS = $(ECO2_RESULTS)
 endif
 
 # The ECO's inputs for the checks and the hand-off. Synthesis, placement and
 # the stitching report stay those of release 1.0. The hand-off reads these
 # when its rules are read, so scripts/handoff.mk comes after this file.
-ifeq ($(strip $(ECO)),$(ECO_NAME))
+ifneq ($(strip $(ECO)),)
 
 # Netlist benches
-SIM_NETLIST = $(ECO_FINAL)/$(DESIGN).v
-SCAN_SIM_DIR = build/sim_scan_$(ECO_NAME)
-FOUR_STATE_DIR = build/sim_four_state_$(ECO_NAME)
-BIST_NETLIST = $(ECO_FINAL)/$(DESIGN).v
-BIST_WORK = build/sim_bist_$(ECO_NAME)
+SIM_NETLIST = $(SWITCH_FINAL)/$(DESIGN).v
+SCAN_SIM_DIR = build/sim_scan_$(ECO)
+FOUR_STATE_DIR = build/sim_four_state_$(ECO)
+BIST_NETLIST = $(SWITCH_FINAL)/$(DESIGN).v
+BIST_WORK = build/sim_bist_$(ECO)
 
 # Supply checks. The runs keep build at the release 1.0 folder, which holds
 # the ECO's start and the synthesized netlist, and read the ECO's DEF from
 # the configuration's own eco folder.
-EM_SIGNOFF_CONFIG = signoff/$(DESIGN)_$(ECO_NAME).toml
-EM_SIGNOFF_DIR = build/signoff/em_ir_$(ECO_NAME)
-EM_FAST_DIR = build/signoff/em_fast_$(ECO_NAME)
-EM_SLOW_DIR = build/signoff/em_slow_$(ECO_NAME)
-EM_DEF = $(ECO_FINAL)/$(DESIGN).def
+EM_SIGNOFF_CONFIG = signoff/$(DESIGN)_$(ECO).toml
+EM_SIGNOFF_DIR = build/signoff/em_ir_$(ECO)
+EM_FAST_DIR = build/signoff/em_fast_$(ECO)
+EM_SLOW_DIR = build/signoff/em_slow_$(ECO)
+EM_DEF = $(SWITCH_FINAL)/$(DESIGN).def
 # The solver's Metal1 rail currents break Kirchhoff's current law on this
 # layout (signoff/pending, em_current): the rail model judges the rails
 EM_RAIL_CURRENTS = model
 
 # Clock and floorplan checks
-CLOCK_REPORT = $(ECO_BUILD)/reports/clocks.rpt
-CHECK_ROUTED = $(if $(filter $(abspath $(ECO_FINAL)/$(DESIGN).def),$(abspath $(CHECK_DEF))),1,0)
+CLOCK_REPORT = $(SWITCH_BUILD)/reports/clocks.rpt
+CHECK_ROUTED = $(if $(filter $(abspath $(SWITCH_FINAL)/$(DESIGN).def),$(abspath $(CHECK_DEF))),1,0)
 
 # Equivalence of the routed netlist with the placed one of release 1.0
-EQUIV_ROOT = $(ECO_BUILD)/equiv
-EQUIV_ROUTED_NETLIST = $(ECO_FINAL)/$(DESIGN).v
+EQUIV_ROOT = $(SWITCH_BUILD)/equiv
+EQUIV_ROUTED_NETLIST = $(SWITCH_FINAL)/$(DESIGN).v
 
 # Hand-off views
-HANDOFF_DIR = build/handoff_$(ECO_NAME)
-HANDOFF_SIGNOFF_DIR = build/signoff/whole_$(ECO_NAME)
-HANDOFF_EM_FAST_DIR = build/signoff/em_fast_$(ECO_NAME)
-HANDOFF_EM_SLOW_DIR = build/signoff/em_slow_$(ECO_NAME)
-HANDOFF_DB = $(ECO_RESULTS)/6_final.odb
-HANDOFF_GDS = $(ECO_RESULTS)/6_final_fill.gds
-HANDOFF_DEF = $(ECO_FINAL)/$(DESIGN).def
+HANDOFF_DIR = build/handoff_$(ECO)
+HANDOFF_SIGNOFF_DIR = build/signoff/whole_$(ECO)
+HANDOFF_EM_FAST_DIR = build/signoff/em_fast_$(ECO)
+HANDOFF_EM_SLOW_DIR = build/signoff/em_slow_$(ECO)
+HANDOFF_DB = $(SWITCH_RESULTS)/6_final.odb
+HANDOFF_GDS = $(SWITCH_RESULTS)/6_final_fill.gds
+HANDOFF_DEF = $(SWITCH_FINAL)/$(DESIGN).def
 
 endif
