@@ -70,6 +70,7 @@ include scripts/em.mk
 include scripts/pin_table.mk
 include eco/eco.mk
 include eco2/eco2.mk
+include scripts/spares.mk
 # The release switch sets the hand-off's inputs before its rules are read
 include scripts/eco_switch.mk
 include scripts/handoff.mk
