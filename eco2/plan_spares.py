@@ -352,9 +352,10 @@ def main():
                 share = loads[tie_index * TIE_FANOUT:(tie_index + 1) * TIE_FANOUT]
                 if not share:
                     fail(f"{tie} drives nothing")
-                plan.write(f"connect {tie} {TIE_OUTPUT} {tie}\n")
+                net = f"spare_g{number:03d}_low_{tie_role.split('_')[1]}"
+                plan.write(f"connect {tie} {TIE_OUTPUT} {net}\n")
                 for inst, pin in share:
-                    plan.write(f"connect {inst} {pin} {tie}\n")
+                    plan.write(f"connect {inst} {pin} {net}\n")
             if len(loads) > TIE_FANOUT * len(TIES):
                 fail(f"group {number} has {len(loads)} inputs for {len(TIES)} ties")
     spare_count = len(groups) * len(GROUP)
