@@ -27,7 +27,8 @@ gds = "$eco/final/ldpc_dec.gds"
 [frozen]
 start = "$start/final/ldpc_dec.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
-reason = "release 1.2 adds spare cells for later metal-only changes to the routed database of release 1.1"
+except = ["spare_g*_dff"]
+reason = "release 1.2 adds spare cells for later metal-only changes to the routed database of release 1.1; the spare groups' flops are new registers with clock, data and reset tied low, outside the logic and the clock tree (make check-spares)"
 
 # Leave out the deck's extra rules, as at a release of over 10,000 cells.
 # The fill of the ECO's GDS is held to the kit's density rules.
