@@ -25,6 +25,12 @@ foreach {unit patterns} $units {
   incr group
 }
 
+# Mark further cells, such as the spare groups, in a group of their own
+if {[info exists ::env(MARK_PATTERN)] && $::env(MARK_PATTERN) ne ""} {
+  select -type Inst -name $::env(MARK_PATTERN) -highlight $group
+  puts "picture: $::env(MARK_PATTERN) in highlight group $group"
+}
+
 # Show macros and cells without the grid, pins and routing detail
 set options {}
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2 Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
