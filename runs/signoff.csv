@@ -39,3 +39,23 @@ ldpc_dec_eco1,setup_slack_ns,0.284114
 ldpc_dec_eco1,synth_cells,93673
 ldpc_dec_eco1,timed_endpoints,106503
 ldpc_dec_eco1,wire_length_um,1.30467e+07
+ldpc_dec_eco2,bench_clean_frame_cycles,69
+ldpc_dec_eco2,bench_cycles,2636
+ldpc_dec_eco2,bench_pairs,40
+ldpc_dec_eco2,bench_pass_cycles,31
+ldpc_dec_eco2,bench_workload_end_ns,72143
+ldpc_dec_eco2,bench_workload_start_ns,1803
+ldpc_dec_eco2,cell_area_um2,2.20336e+06
+ldpc_dec_eco2,core_area_um2,5.26398e+06
+ldpc_dec_eco2,die_area_um2,5.51333e+06
+ldpc_dec_eco2,excepted_endpoints,5282
+ldpc_dec_eco2,exceptions,17
+ldpc_dec_eco2,hold_slack_ns,0.143753
+ldpc_dec_eco2,max_delays_ns,94.9998
+ldpc_dec_eco2,pass_overhead_cycles,4.575
+ldpc_dec_eco2,period_ns,6.6666
+ldpc_dec_eco2,power_mw,222.292
+ldpc_dec_eco2,setup_slack_ns,0.283994
+ldpc_dec_eco2,synth_cells,93673
+ldpc_dec_eco2,timed_endpoints,106503
+ldpc_dec_eco2,wire_length_um,1.30696e+07
