@@ -100,6 +100,88 @@ law (``runs/check-em-3.rst``); see `Not checked at block level`_ for what
 the model leaves out. The Metal2 to Metal4 fill is in the GDS alone: take
 the GDS, not the DEF, as the block's layout for density and fill.
 
+Release 1.2
+-----------
+
+Release 1.2 is an ECO on the routed database of release 1.1
+(``runs/eco-2.rst``). It adds 163 groups of spare cells on the sites of
+decoupling and fill cells, and moves or removes no other cell. Outline,
+pins, ports, logic and clock tree are those of release 1.1, so this guide
+and the table above hold for it, except for the figures below, which come
+from the whole sign-off run of release 1.2 (``runs/release-1.2.rst``). Its
+hand-off views are built by ``make handoff ECO=eco2`` into
+``build/handoff_eco2/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - spare cells
+     - none
+     - 163 groups, 1,793 spares and 489 ties, every logic cell within
+       189.6 um of a complete group
+   * - standard cell area, fill aside
+     - 2,175,564 um2
+     - 2,203,364 um2
+   * - decoupling cells (``decap_8`` and ``decap_4``)
+     - 92,921 and 19,374
+     - 90,826 and 19,075
+   * - power at peak load, typical corner
+     - 222.23 mW
+     - 222.29 mW
+   * - density, Metal2, Metal3, Metal4
+     - 35.9%, 37.3%, 40.9%
+     - 35.7%, 37.3%, 40.9%
+
+Setup (+0.284 ns), hold (+0.144 ns), the worst slew (0.987 ns), the drop
+(0.89% at 1.25 times peak), the clock insertion delay (2.295 ns) and the
+EM figures of the rail model (0.546 and 0.510) are those of release 1.1.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Every standard cell of the logic lies within 200 um (Manhattan, centre to
+centre) of every cell of one complete group, and the groups keep clear of
+the SRAMs and their 10 um halos. The mix of a group and its derivation are
+given in the specification (``doc/spec.rst``, Spare cells). A spare's
+inputs are tied low by three ``sg13g2_tielo`` cells of its group, on nets
+``spare_gNNN_low_a`` to ``_c``, and its outputs are open. The spares and
+their tie nets are dont_touch, so no repair or resizing takes them.
+``make check-spares`` holds the routed DEF and netlist to these rules, and
+``doc/integration_spares.rst``, written by ``make spare-table`` from the
+routed DEF, lists every group with its place.
+
+A functional change is made in metal only as follows. None of it was run
+for this release.
+
+1. Synthesize the changed RTL and compare it with the netlist of release
+   1.2, to find the registers whose fan-in changed.
+2. Map each changed cone onto the spares of the nearest group, with the
+   buffer for a long net and the flop for an added register.
+3. On the routed database of release 1.2, in a round of its own: start an
+   incremental global route, disconnect the used spares' inputs from their
+   tie nets and connect them and their outputs to the logic, destroy the
+   wires of every net whose pins changed, end the incremental global route
+   and route in detail. No cell is placed, moved or removed, fill and
+   decoupling cells included.
+4. Sign the change off with a configuration of its own, whose ``files.synth``
+   is the new netlist and whose frozen table starts at release 1.2 and
+   keeps its base layers:
+
+   .. code-block:: toml
+
+      [frozen]
+      start = "build/ldpc_dec_eco2/final/ldpc_dec.def"
+      keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+      reason = "a metal-only change on the spare cells of release 1.2"
+
+   ``base_layers`` holds every cell, fill included, in its place, so any
+   change below the first metal fails it. A spare flop that joins a clock
+   changes the clock tree, and must then be listed under ``except``.
+
 Outline
 -------
 
