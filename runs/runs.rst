@@ -34,6 +34,8 @@ eco-try5     2026-12-21  ECO, GDS     +0.208    0.0         +0.088  ECO         
 eco-try7     2026-12-21  ECO, GDS     +0.284    0.0         +0.144  ECO         0          3,624,275          98fca05
 release-1.1  2026-12-22  ECO, GDS     +0.284    0.0         +0.144  ECO         0          3,624,275          04fd467
 release-1.1  2026-12-22  ECO, GDS     +0.284    0.0         +0.144  ECO         0          3,624,275          121f182
+eco2-r1      2026-12-22  ECO, GDS     \-        \-          \-      ECO         0          3,652,075          24b0aa4
+release-1.2  2026-12-22  ECO, GDS     +0.284    0.0         +0.144  ECO         0          3,652,075          02f477b
 ===========  ==========  ===========  ========  ==========  ======  ==========  =========  =================  ======
 
 For routes 7 to 13 the overflow and area were read afterwards from the
@@ -71,3 +73,10 @@ GDS, rebuilt by ``make signoff ECO=eco1`` on a clean clone of ``121f182``
 (whole run 7); its DEF (``5debee7d...``) differs from run 6's only in the
 flow's fill of those layers, which it no longer has, and its slacks are
 the same.
+
+The ECO 2 rows are ``make eco2`` on the routed database of release 1.1
+(``runs/eco-2.rst``). Round eco2-r1 routed clean, but the sign-off could
+not read its netlist, whose tie nets had the names of their tie cells, so
+it has no sign-off slack. Release 1.2 is the round with renamed tie nets,
+rebuilt by ``make signoff ECO=eco2`` on a clean clone of ``02f477b``
+(``release-1.2.rst``); its DEF has the SHA-256 ``49b35c33...``.
