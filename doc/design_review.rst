@@ -3,7 +3,8 @@ Design review
 
 The architecture was reviewed before the RTL was written, by reviews that
 worked concrete cases through it. A second set of cases, S1 to S6, was found
-later by reading the plan against the requirements. Each finding below is
+later by reading the plan against the requirements, and E1 in the supply
+checks of the layout. Each finding below is
 stated as the failing case, with its severity, the fix that the design
 adopted, and the test or run that covers it. Bench runs are named by their
 ``+test`` argument (``tb/README.rst``).
@@ -107,3 +108,8 @@ adopted, and the test or run that covers it. Bench runs are named by their
      - serious
      - After reset, beats are discarded until ``llr_sof``. An early ``llr_sof`` restarts the frame, and a missing one discards beats until the next.
      - ``framing`` and ``resets`` runs.
+   * - E1
+     - The sign-off's ir solver joins every rectangle of a cell's supply pin to the cell's own node at 1 milliohm, which the layout does not do, and leaves those joins out of its current file. Rail current then runs 17 um through a scan flop's pin and crowds into the short rail pieces between flops (1.041 of the allowance on a ``VSS`` rail of release 1.1, between ``u_core.u_check_ring.value[465]$_DFF_P_``, ``eco_hold_start48737`` and ``u_core.u_check_ring.value[305]$_DFF_P_``), and the solver's drop along the rails holds the same joins.
+     - medium
+     - The Metal1 rails are judged by the rail model of ``make check-em``, each rail a chain of resistors between its via stacks, and the solver's rail figures are a 'tool:' row. The model adds each rail's own drop to the solver's drop at its via stacks and judges the sum, and it is solved once more with the solver's joins and compared with the solver's worst rail segment (held to 65%, since it takes the straps at one potential).
+     - ``make check-em ECO=eco1`` and its bad cases ``em_rail_joins_miss``, ``em_rail_drop``, ``em_rail_no_voltage``, ``em_rail_no_solver_rail`` and ``em_rail_pin_no_rect`` in ``make check-em-selftest`` (run record Check of the Metal1 rails against the solver's pin joins).

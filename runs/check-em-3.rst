@@ -4,9 +4,14 @@ Check of the Metal1 rails by a rail model
 ``make check-em`` judged every supply segment by the current that the
 sign-off's ir solver writes into ``ir/VDD.current.csv`` and
 ``ir/VSS.current.csv``. On release 1.1 its worst Metal1 rail segments broke
-the allowance, and reading them showed that the solver's rail rows break
-Kirchhoff's current law (``runs/eco-1.rst``, section Supply current of the
-rails). ``scripts/em_check.py`` therefore has a second way to judge the
+the allowance. Those rows were first read as breaking Kirchhoff's current
+law. The solver's own network later showed the cause (run record Check of
+the Metal1 rails against the solver's pin joins): it joins every rectangle
+of a cell's supply pin to the cell's own node at 1 milliohm and leaves
+those joins out of its current file, so rail current takes a path through
+the flops' pins that the layout does not have (``runs/eco-1.rst``, section
+Supply current of the rails). ``scripts/em_check.py`` therefore has a
+second way to judge the
 rails, ``--rail-currents model``, which ``make check-em ECO=eco1`` uses
 (``EM_RAIL_CURRENTS`` in ``scripts/eco_switch.mk``). Release 1.0's check is
 unchanged (``--rail-currents solver``, the default).
@@ -36,7 +41,8 @@ The model
 * The solver's worst rail segment is printed and marked as not judged,
   and in both modes the check counts the solver's rail nodes that have
   only two rows, both along the rail, whose currents differ by more than
-  5 uA.
+  5 uA. These nodes are pin terminals whose joins the current file leaves
+  out, not breaches of Kirchhoff's current law.
 
 Self-test
 ---------
@@ -55,8 +61,8 @@ its ``args`` file. A case with a file ``pass`` must pass:
    em-selftest: PASS, 2 good cases pass and 18 bad cases fail
 
 The small layout of ``em_good`` has no rows into cell pins, so its rail
-nodes where cells sit are counted as breaking the law there too; that
-count is printed and not judged.
+nodes where cells sit are counted as unbalanced there too; that count is
+printed and not judged.
 
 Runs
 ----
@@ -73,8 +79,8 @@ rail model, worst ``VDD`` segment                     0.488 (0.532)    0.546 (0.
 rail model, worst ``VSS`` segment                     0.521 (0.569)    0.509 (0.555)
 solver, worst ``VDD`` rail segment (not judged)       0.757 (0.826)    0.963 (1.050)
 solver, worst ``VSS`` rail segment (not judged)       0.645 (0.704)    1.041 (1.135)
-rail nodes against Kirchhoff's law, ``VDD``           97,492           108,086
-rail nodes against Kirchhoff's law, ``VSS``           93,007           82,268
+unbalanced rail nodes (pin joins), ``VDD``            97,492           108,086
+unbalanced rail nodes (pin joins), ``VSS``            93,007           82,268
 model against the solver through Via1, ``VDD``        1.11%            3.42%
 model against the solver through Via1, ``VSS``        1.13%            3.78%
 stack currents apart, median and largest              1.7 and 47 uA    2.1 and 49 uA

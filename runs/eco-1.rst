@@ -269,19 +269,27 @@ Whole run 6 gave two Metal1 rail segments over the allowance of
 ``make check-em``: a ``VSS`` one at (3844.38, 1005.48) at 1.041 of it at
 1.25 times peak load, and a ``VDD`` one at (3261.92, 215.46) at 0.963
 (1.135 and 1.050 at the 1.32 V, 125 C current). Their cause was read from
-the ir files of that run (``ir/VSS.current.csv`` and ``VSS.voltage.csv``):
+the ir files of that run (``ir/VSS.current.csv`` and ``VSS.voltage.csv``),
+and later from the solver's own network (run record Check of the Metal1
+rails against the solver's pin joins):
 
 * The cells along that ``VSS`` rail between its via stacks at x = 3812.77
   and 3851.48 draw 60 uW in all, about 0.05 mA, and the two stacks take
   0.020 and 0.019 mA up to the straps. Yet the solver gives 0.154 mA on
   the segment from x = 3844.25 to 3845.67.
-* At the node (3844.25, 1005.48) the solver's rows give 0.0005 mA on one
-  side and 0.154 mA on the other, and no other row (no via, no link into a
-  cell's pin) touches that node. Kirchhoff's current law fails there.
+* At the node (3844.25, 1005.48) the current file gives 0.0005 mA on one
+  side and 0.154 mA on the other, and no other row touches that node. The
+  node is where the solver joins the last ``VSS`` rectangle of
+  ``u_core.u_check_ring.value[465]$_DFF_P_`` (``sg13g2_sdfrbpq_1``) to
+  the cell's own node at 1 milliohm, and the file leaves out every such
+  join. The difference runs through that join, so the file does not show
+  Kirchhoff's current law failing: it shows current that passes from one
+  rectangle of a flop's pin to another up to 16 um away.
 * Counted over the whole layout, 82,268 of the 556,647 ``VSS`` rail nodes
   with only two rows, both along the rail, take in and pass on currents
   more than 5 uA apart, and the imbalances add up to 1,694 mA against the
-  net's 185 mA. ``VDD`` has 108,086 such nodes. The pin voltages show a
+  net's 185 mA. ``VDD`` has 108,086 such nodes. Each of them is a pin
+  terminal with a join that the file leaves out. The pin voltages show a
   step of 60 uV within 3 um where the ``VSS`` segment is, and 6 uV over the
   10 um before it.
 * Release 1.0 has the same (97,492 ``VDD`` nodes; its 0.757 was also such
@@ -290,8 +298,9 @@ the ir files of that run (``ir/VSS.current.csv`` and ``VSS.voltage.csv``):
   power and ir checks run on it) still has them, with 1,833 mA of summed
   imbalance on ``VSS`` and its worst rail segment at 0.861.
 
-The solver's Metal1 rail currents are therefore not a measure of the rail
-current here, and the check no longer judges them on release 1.1:
+The solver's Metal1 rail currents therefore take paths through the cells'
+pins that the layout does not have, and the check no longer judges them on
+release 1.1:
 ``scripts/em_check.py --rail-currents model`` (set by ``ECO=eco1``) solves
 each Metal1 rail as a chain of resistors (0.135 ohm a square) between its
 via stacks, each stack a resistance to the straps from its cuts (20 ohm a

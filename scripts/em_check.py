@@ -2,6 +2,7 @@
 """Supply current density, IR drop and clock trunks"""
 
 import argparse
+import bisect
 import csv
 import hashlib
 import json
@@ -1039,6 +1040,8 @@ def check_currents(net, path, metal, cuts, cells, layers, feed_boxes, args, rail
                 # A segment along a rail: count the rows at each of its nodes
                 for point in (start, end):
                     rails["nodes"].setdefault(point, []).append(current)
+                if current > rails.get("solver", (0.0,))[0]:
+                    rails["solver"] = (current, start, end, width)
                 if args.rail_currents == "model":
                     key = f"{lower} rails"
             judge(key, ratio, f"{lower} segment at ({middle[0]:.2f}, {middle[1]:.2f})", scaled,
@@ -1208,7 +1211,7 @@ def check_rails(net, design, layers, vias, masters, watts, supply, rails, args, 
                 merged[-1][1] = max(merged[-1][1], high)
             else:
                 merged.append([low, high])
-        rail_list += [{"y": y, "width": width, "span": tuple(piece), "points": {}} for piece in merged]
+        rail_list += [{"y": y, "width": width, "span": tuple(piece), "points": {}, "cells": []} for piece in merged]
     by_y = {}
     for rail in rail_list:
         by_y.setdefault(round(rail["y"], 4), []).append(rail)
@@ -1246,6 +1249,7 @@ def check_rails(net, design, layers, vias, masters, watts, supply, rails, args, 
     connected = re.findall(r"\( (\S+) (\S+) \)", header)
     attached = 0
     loose = []
+    shapeless = []
     total = 0.0
     for instance, (x, y, orientation) in design["places"].items():
         master = masters.get(design["masters"][instance])
@@ -1254,17 +1258,21 @@ def check_rails(net, design, layers, vias, masters, watts, supply, rails, args, 
         pins = [rect for pin, pin_layer, *rect in master["supply"]
                 if pin_layer == layer and (("*", pin) in connected or (instance, pin) in connected)]
         if not pins:
+            if watts.get(instance, 0.0) > 0.0 and any(("*", pin) in connected or (instance, pin) in connected
+                                                      for pin in master["pins"]):
+                shapeless.append((watts[instance] / supply, instance))
             continue
         origin = (x / design["units"], y / design["units"])
         outline = place_rect((0.0, 0.0, *master["size"]), orientation, origin, master["size"])
         middle = (outline[0] + outline[2]) / 2
+        placed = [place_rect(rect, orientation, origin, master["size"]) for rect in pins]
         rail = None
         for edge in (outline[1], outline[3]):
             found = rail_at(middle, edge)
-            if found is not None and any(place_rect(rect, orientation, origin, master["size"])[1] - 1e-4 <= edge
-                                         <= place_rect(rect, orientation, origin, master["size"])[3] + 1e-4
-                                         for rect in pins):
+            touching = [rect for rect in placed if rect[1] - 1e-4 <= edge <= rect[3] + 1e-4]
+            if found is not None and touching:
                 rail = found
+                centres = [min(max((rect[0] + rect[2]) / 2, found["span"][0]), found["span"][1]) for rect in touching]
         current = watts.get(instance, 0.0) / supply
         if rail is None:
             if current > 0.0:
@@ -1273,8 +1281,14 @@ def check_rails(net, design, layers, vias, masters, watts, supply, rails, args, 
         attached += 1
         total += current
         rail["points"].setdefault(middle, [0.0, 0.0])[1] += current
+        rail["cells"].append({"name": instance, "span": (outline[0], outline[2]), "middle": middle,
+                              "current": current, "centres": centres})
     print(f"em: {net}: rail model: {len(rail_list)} rails on {layer} at {info['resistance']:g} ohm a square, "
           f"{stack_count} via stacks, {attached} cells attached, {total * 1000:.2f} mA from the power of each cell")
+    if shapeless:
+        current, instance = max(shapeless)
+        failures.append(f"{net}: {len(shapeless)} cells with power have a {net} pin with no shape on {layer} in their "
+                        f"LEF, such as {instance} ({current * 1000:.4f} mA)")
     if loose:
         current, instance = max(loose)
         failures.append(f"{net}: {len(loose)} cells with power have no {layer} rail under their supply pin, "
@@ -1325,7 +1339,235 @@ def check_rails(net, design, layers, vias, masters, watts, supply, rails, args, 
                         f"{width:.2f} um: {ratio * corner:.3f} of the limit at the {args.corner_label} current")
     if abs(sunk - total) > 1e-6 * max(total, 1e-9) + 1e-12:
         failures.append(f"{net}: the rail model sinks {sunk * 1000:.4f} mA of {total * 1000:.4f} mA")
-    return failures, {"total": total, "rails": rail_list, "stacks": stack_currents}
+    return failures, {"total": total, "rails": rail_list, "stacks": stack_currents, "layer": layer, "info": info}
+
+
+def solve_network(count, links, sinks, injections):
+    """Node voltages of a resistor network: links (node, node, conductance), sinks to the reference, injected currents.
+
+    The nodes are eliminated in the order of their numbers, so a node should have few neighbours numbered after it.
+    """
+    later = [{} for _ in range(count)]
+    diagonal = list(sinks)
+    right = list(injections)
+    for first, second, conductance in links:
+        low, high = min(first, second), max(first, second)
+        diagonal[low] += conductance
+        diagonal[high] += conductance
+        later[low][high] = later[low].get(high, 0.0) + conductance
+
+    # Eliminate forward, joining each node's later neighbours to one another
+    for index in range(count):
+        pivot = diagonal[index]
+        neighbours = list(later[index].items())
+        for position, (node, conductance) in enumerate(neighbours):
+            share = conductance / pivot
+            diagonal[node] -= conductance * share
+            right[node] += share * right[index]
+            for other, other_conductance in neighbours[position + 1:]:
+                low, high = min(node, other), max(node, other)
+                later[low][high] = later[low].get(high, 0.0) + share * other_conductance
+    voltages = [0.0] * count
+    for index in range(count - 1, -1, -1):
+        voltages[index] = (right[index] + sum(conductance * voltages[node]
+                                              for node, conductance in later[index].items())) / diagonal[index]
+    return voltages
+
+
+def solve_joins(rail, resistance, join):
+    """Points, voltages and conductances along a rail whose cells each join their pin rectangles' centres to a node
+    of their own, which draws the cell's current."""
+    stacks = {x: sink for x, (sink, _) in rail["points"].items() if sink}
+    xs = sorted(set(stacks) | {x for cell in rail["cells"] for x in cell["centres"]})
+    position = {x: index for index, x in enumerate(xs)}
+
+    # Number each cell's node after its last rectangle, so that few nodes stay open during the elimination
+    closing = {}
+    for cell in rail["cells"]:
+        closing.setdefault(max(position[x] for x in cell["centres"]), []).append(cell)
+    number = {}
+    cells = []
+    for index in range(len(xs)):
+        number[index] = len(number) + len(cells)
+        for cell in closing.get(index, ()):
+            cells.append((len(number) + len(cells), cell))
+    count = len(number) + len(cells)
+
+    conductances = [rail["width"] / (resistance * max(b - a, 1e-6)) for a, b in zip(xs, xs[1:])]
+    links = [(number[index], number[index + 1], conductance) for index, conductance in enumerate(conductances)]
+    sinks = [0.0] * count
+    injections = [0.0] * count
+    for x, sink in stacks.items():
+        sinks[number[position[x]]] = sink
+    for node, cell in cells:
+        injections[node] = cell["current"]
+        links += [(node, number[position[x]], join) for x in cell["centres"]]
+    voltages = solve_network(count, links, sinks, injections)
+    return xs, [voltages[number[index]] for index in range(len(xs))], conductances
+
+
+def check_joins(net, rails, model, args):
+    """The rail model with the solver's pin joins against the solver's worst rail segment."""
+    layer, info = model["layer"], model["info"]
+    solver = rails.get("solver")
+    if solver is None:
+        return [f"{net}: the solver's current file holds no {layer} rail segment to compare the rail model with"]
+    solver_current, start, end, solver_width = solver
+    middle = ((start[0] + end[0]) / 2, start[1])
+    worst = None
+    at_solver = None
+    for rail in model["rails"]:
+        if not rail["cells"] or not any(sink for sink, _ in rail["points"].values()):
+            continue
+        xs, voltages, conductances = solve_joins(rail, info["resistance"], 1.0 / args.join_resistance)
+        currents = [abs(voltages[index] - voltages[index + 1]) * conductance
+                    for index, conductance in enumerate(conductances)]
+        for index, current in enumerate(currents):
+            if worst is None or current > worst[0]:
+                worst = (current, (xs[index] + xs[index + 1]) / 2, rail["y"], rail["width"])
+        if abs(rail["y"] - middle[1]) < 1e-4 and rail["span"][0] <= middle[0] <= rail["span"][1] and currents:
+            # Take the larger segment where the solver's middle falls on a point of the model
+            left = bisect.bisect_left(xs, middle[0] - 1e-6)
+            right = bisect.bisect_right(xs, middle[0] + 1e-6)
+            found = currents[max(left - 1, 0):min(right, len(currents))]
+            at_solver = max(found) if found else 0.0
+
+    if worst is None:
+        return [f"{net}: the rail model with the solver's pin joins found no current on any rail"]
+    current, x, y, width = worst
+    if at_solver is None:
+        at_solver = 0.0
+
+    def ratio(value, across):
+        return value * 1000 * args.scale / (info["dc"] * across * args.density_fraction)
+
+    worst_gap = abs(current - solver_current) / solver_current * 100
+    place_gap = abs(at_solver - solver_current) / solver_current * 100
+    verdict = "FAIL" if max(worst_gap, place_gap) > args.join_tolerance else "ok"
+    print(f"em: {net}: rail model with the solver's pin joins ({args.join_resistance * 1000:g} milliohm from each pin "
+          f"rectangle's centre to the cell's node): worst segment at ({x:.2f}, {y:.2f}), {current * 1000:.4f} mA, "
+          f"{ratio(current, width):.3f} of the limit typical")
+    print(f"em: {net}: the solver's worst rail segment at ({middle[0]:.2f}, {middle[1]:.2f}), "
+          f"{solver_current * 1000:.4f} mA, {ratio(solver_current, solver_width):.3f} of the limit typical; the "
+          f"model with joins {worst_gap:.2f} % apart on the worst segment and {at_solver * 1000:.4f} mA, "
+          f"{place_gap:.2f} % apart, on the solver's (at most {args.join_tolerance} %) {verdict}")
+    if verdict == "FAIL":
+        return [f"{net}: the rail model with the solver's pin joins gives {current * 1000:.4f} mA on its worst rail "
+                f"segment and {at_solver * 1000:.4f} mA at ({middle[0]:.2f}, {middle[1]:.2f}), where the solver has "
+                f"{solver_current * 1000:.4f} mA, {max(worst_gap, place_gap):.2f} % apart"]
+    return []
+
+
+def read_instance_voltages(path, ground, supply):
+    """Drop of each instance's supply node in the solver's voltage file, by its name without escapes."""
+    drops = {}
+    for line, row in read_rows(path, VOLTAGE_HEADER):
+        voltage = number(row[5], path, f"line {line}")
+        drops[row[0].replace("\\", "")] = voltage if ground else supply - voltage
+    return drops
+
+
+def check_rail_drop(net, path, model, ground, supply, args):
+    """Drop at each cell: the solver's drop at the via stacks of its rail, and the rail's own drop between them."""
+    layer, info = model["layer"], model["info"]
+    drops = read_instance_voltages(path, ground, supply)
+    missing = [cell["name"] for rail in model["rails"] for cell in rail["cells"]
+               if cell["current"] > 0.0 and cell["name"].replace("\\", "") not in drops]
+    if missing:
+        fail_input(path, f"{len(missing)} cells with power on the {layer} rails have no voltage, such as {missing[0]}")
+
+    worst = None
+    worst_rail = None
+    covered = nearest = 0
+    farthest = 0.0
+    for rail in model["rails"]:
+        xs = sorted(rail["points"])
+        stacks = [index for index, x in enumerate(xs) if rail["points"][x][0]]
+        if not stacks or not rail["cells"]:
+            continue
+
+        # Take the solver's drop at each stack from the cell over it, the lowest where two rows meet there
+        known = [cell for cell in rail["cells"] if cell["name"].replace("\\", "") in drops]
+        if not known:
+            fail_input(path, f"no cell on the {layer} rail at y {rail['y']:.2f} from x {rail['span'][0]:.2f} "
+                             f"has a voltage")
+        stack_drops = {}
+        for index in stacks:
+            x = xs[index]
+            over = [drops[cell["name"].replace("\\", "")] for cell in known
+                    if cell["span"][0] - 1e-6 <= x <= cell["span"][1] + 1e-6]
+            if over:
+                covered += 1
+                stack_drops[index] = min(over)
+            else:
+                distance, cell = min(((max(cell["span"][0] - x, x - cell["span"][1]), cell) for cell in known),
+                                     key=lambda item: item[0])
+                nearest += 1
+                farthest = max(farthest, distance)
+                stack_drops[index] = drops[cell["name"].replace("\\", "")]
+
+        # Solve the rail's own drop piece by piece, each piece grounded at the stacks that end it
+        own = [0.0] * len(xs)
+        conductances = [rail["width"] / (info["resistance"] * max(b - a, 1e-6)) for a, b in zip(xs, xs[1:])]
+        bounds = [-1] + stacks + [len(xs)]
+        for left, right in zip(bounds, bounds[1:]):
+            if right - left < 2:
+                continue
+            inner = list(range(left + 1, right))
+            sinks = [0.0] * len(inner)
+            if left >= 0:
+                sinks[0] += conductances[left]
+            if right < len(xs):
+                sinks[-1] += conductances[right - 1]
+            voltages = solve_rail(inner, conductances[left + 1:right - 1], sinks,
+                                  [rail["points"][xs[index]][1] for index in inner])
+            for index, voltage in zip(inner, voltages):
+                own[index] = voltage
+
+        # Add the stacks' drop, linear between two stacks and flat beyond the last
+        for index, x in enumerate(xs):
+            if not rail["points"][x][1]:
+                continue
+            place = bisect.bisect_left(stacks, index)
+            before = stacks[place - 1] if place > 0 else None
+            after = stacks[place] if place < len(stacks) else None
+            if before is None or after is None:
+                base = stack_drops[before if after is None else after]
+            else:
+                weight = (x - xs[before]) / (xs[after] - xs[before])
+                base = stack_drops[before] * (1 - weight) + stack_drops[after] * weight
+            total = base + own[index]
+            if worst is None or total > worst[0]:
+                worst = (total, base, own[index], x, rail)
+            if worst_rail is None or own[index] > worst_rail[0]:
+                worst_rail = (own[index], x, rail)
+    if worst is None:
+        return [f"{net}: the rail model found no drop on any rail"]
+
+    total, base, along, x, rail = worst
+    names = [cell["name"] for cell in rail["cells"] if abs(cell["middle"] - x) < 1e-6]
+    scale = args.scale * 1000
+    percent = total * args.scale / supply * 100
+    verdict = "FAIL" if percent > args.drop_limit else "ok"
+    print(f"ir: {net}: rail model drop: the solver's drop at {covered} via stacks from the cell over each, at "
+          f"{nearest} from the nearest cell on the rail (at most {farthest:.2f} um away), and each rail's own drop "
+          f"from its stacks by the rail model without joins")
+    print(f"ir: {net}: worst drop with the rails {total * scale:.2f} mV at {args.scale} x, {percent:.2f} % of "
+          f"{supply:.2f} V (at most {args.drop_limit} %): {base * scale:.2f} mV at the via stacks and "
+          f"{along * scale:.2f} mV along the {layer} rail, at {'/'.join(names) or 'a cell'} ({x:.2f}, "
+          f"{rail['y']:.2f}) {verdict}")
+    largest, largest_x, largest_rail = worst_rail
+    print(f"ir: {net}: largest drop along a rail {largest * scale:.2f} mV at {args.scale} x, at ({largest_x:.2f}, "
+          f"{largest_rail['y']:.2f})")
+    corner = total * args.corner_ratio * args.scale / args.corner_volts * 100
+    note = f"over {args.drop_limit} %, not judged" if corner > args.drop_limit else "not judged"
+    print(f"ir: {net}: drop with the rails {total * args.corner_ratio * scale:.2f} mV at the {args.corner_label} "
+          f"current and {args.scale} x, {corner:.2f} % of {args.corner_volts:.2f} V ({note})")
+    if percent > args.drop_limit:
+        return [f"{net} drop with the {layer} rails {total * scale:.2f} mV, {percent:.2f} % at {args.scale} x peak, "
+                f"over {args.drop_limit} %, at ({x:.2f}, {rail['y']:.2f}): {base * scale:.2f} mV at the via stacks "
+                f"and {along * scale:.2f} mV along the rail"]
+    return []
 
 
 def compare_rails(net, rails, model, args):
@@ -1360,7 +1602,11 @@ def compare_rails(net, rails, model, args):
 
 
 def rail_kirchhoff(net, rails, args):
-    """Rail nodes of the solver with two rows, both along the rail, whose currents differ."""
+    """Rail nodes of the solver with two rows, both along the rail, whose currents differ.
+
+    The solver joins each rectangle of a cell's supply pin to the cell's own node and leaves those joins out of its
+    current file, so such a node is a pin terminal whose join carries the difference.
+    """
     broken = [(abs(values[0] - values[1]), point) for point, values in rails["nodes"].items()
               if len(values) == 2 and point not in rails["other"]]
     over = [item for item in broken if item[0] > args.rail_kcl_tolerance / 1000]
@@ -1368,7 +1614,8 @@ def rail_kirchhoff(net, rails, args):
         step, point = max(over)
         print(f"em: {net}: {len(over)} of {len(broken)} solver nodes inside a rail, with no via or cell row, take "
               f"in and pass on currents more than {args.rail_kcl_tolerance} mA apart, the worst "
-              f"{step * 1000:.4f} mA at ({point[0]:.2f}, {point[1]:.2f}), against Kirchhoff's current law")
+              f"{step * 1000:.4f} mA at ({point[0]:.2f}, {point[1]:.2f}): the difference runs through the solver's joins from "
+              f"cell pins to cell nodes, which its current file leaves out")
     else:
         print(f"em: {net}: {len(broken)} solver nodes inside a rail pass on their current within "
               f"{args.rail_kcl_tolerance} mA")
@@ -1600,6 +1847,11 @@ def main():
     parser.add_argument("--rail-model-tolerance", type=float, default=10.0,
                         help="percent between the rail model's total current and the solver's through the cut "
                              "above the rails")
+    parser.add_argument("--join-resistance", type=float, default=0.001,
+                        help="ohms from each supply pin rectangle to the cell's node in the solver, for the rail "
+                             "model with the solver's pin joins")
+    parser.add_argument("--join-tolerance", type=float, default=10.0,
+                        help="percent between the solver's worst rail segment and the rail model with its pin joins")
     parser.add_argument("--rail-kcl-tolerance", type=float, default=0.005,
                         help="mA between the two currents at a solver node inside a rail that are reported")
     parser.add_argument("--leakage-tolerance", type=float, default=1.0,
@@ -1700,6 +1952,7 @@ def main():
                 failures += model_failures
                 if model:
                     failures += compare_rails(net, rails, model, args)
+                    failures += check_joins(net, rails, model, args)
             feed_power = feed * supply * 1000
             gap = abs(feed_power - power) / power * 100
             verdict = "FAIL" if gap > args.power_tolerance else "ok"
@@ -1712,6 +1965,8 @@ def main():
             # Check IR drop
             failures += check_drop(net, f"{args.signoff}/ir/{net}.voltage.csv", 0.0 if ground else supply,
                                    ground, supply, args)
+            if args.rail_currents == "model" and model:
+                failures += check_rail_drop(net, f"{args.signoff}/ir/{net}.voltage.csv", model, ground, supply, args)
 
         # Check the clock trunks
         failures += check_trunks(design, layers, masters, repeaters, args)
