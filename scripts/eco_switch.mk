@@ -3,17 +3,17 @@
 # Empty for release 1.0, or the name of an ECO: eco1 (eco/eco.mk) for
 # release 1.1, eco2 (eco2/eco2.mk) for release 1.2
 ECO ?=
-RELEASE_ECOS = $(ECO) $(ECO2_NAME)
+RELEASE_ECOS = $(ECO_NAME) $(ECO2_NAME)
 ifneq ($(strip $(ECO)),)
 ifeq ($(filter $(strip $(ECO)),$(RELEASE_ECOS)),)
 $(error ECO=$(ECO) is not a release: leave ECO empty for release 1.0, or set ECO to one of $(RELEASE_ECOS))
 endif
 endif
 
-ifeq ($(strip $(ECO)),$(ECO))
-SWITCH_BUILD = $(SWITCH_BUILD)
-SWITCH_FINAL = $(SWITCH_FINAL)
-SWITCH_RESULTS = $(SWITCH_RESULTS)
+ifeq ($(strip $(ECO)),$(ECO_NAME))
+SWITCH_BUILD = $(ECO_BUILD)
+SWITCH_FINAL = $(ECO_FINAL)
+SWITCH_RESULTS = $(ECO_RESULTS)
 endif
 ifeq ($(strip $(ECO)),$(ECO2_NAME))
 SWITCH_BUILD = $(ECO2_BUILD)
@@ -41,8 +41,9 @@ EM_SIGNOFF_DIR = build/signoff/em_ir_$(ECO)
 EM_FAST_DIR = build/signoff/em_fast_$(ECO)
 EM_SLOW_DIR = build/signoff/em_slow_$(ECO)
 EM_DEF = $(SWITCH_FINAL)/$(DESIGN).def
-# The solver's Metal1 rail currents break Kirchhoff's current law on this
-# layout (signoff/pending, em_current): the rail model judges the rails
+# The solver joins each rectangle of a cell's supply pin to the cell's own
+# node, so its Metal1 rail currents take paths that the layout does not
+# have (signoff/pending, em_current): the rail model judges the rails
 EM_RAIL_CURRENTS = model
 
 # Clock and floorplan checks
