@@ -95,9 +95,11 @@ driver of `Port budgets`_ stays within the limit at the pin.
 
 Release 1.1 is signed off (whole run 7, ``runs/release-1.1.rst``). Its
 Metal1 rails are judged by the rail model of ``make check-em``, since the
-sign-off's ir solver writes rail currents that break Kirchhoff's current
-law (``runs/check-em-3.rst``); see `Not checked at block level`_ for what
-the model leaves out. The Metal2 to Metal4 fill is in the GDS alone: take
+sign-off's ir solver joins every rectangle of a cell's supply pin to the
+cell's own node at 1 milliohm and so sends rail current through the
+flops' pins along paths that the layout does not have
+(``runs/check-em-4.rst``). See `Not checked at block level`_ for what the
+model leaves out. The Metal2 to Metal4 fill is in the GDS alone: take
 the GDS, not the DEF, as the block's layout for density and fill.
 
 Release 1.2
@@ -711,15 +713,20 @@ cover them, you must run those on the whole chip.
      - The fill lies in the GDS alone, so the sign-off's extraction, which
        reads the DEF, leaves it out. Whole run 6, whose DEF held the
        flow's fill of those layers, gave the same sign-off slacks.
-   * - Metal1 rail current of release 1.1 from the solver
-     - The sign-off's ir solver writes Metal1 rail currents that break
-       Kirchhoff's current law, so its worst rail segments (1.041 of the
-       allowance on ``VSS``, 0.963 on ``VDD``) are shown and not judged
-       (``signoff/pending``, ``em_current``). The rail model that judges
-       the rails instead takes the straps above each rail at one
-       potential, so current that runs along a rail from one via stack to
-       another next to the five feed points, up to 49 uA a stack in the
-       solver, is not in its figure (``runs/check-em-3.rst``).
+   * - Metal1 rail current of releases 1.1 and 1.2 from the solver
+     - The sign-off's ir solver joins every rectangle of a cell's supply
+       pin to the cell's own node at 1 milliohm, which the layout does not
+       do, so its worst rail segments (1.041 of the allowance on ``VSS``,
+       0.963 on ``VDD``) are shown and not judged (``signoff/pending``,
+       ``em_current``). The rail model that judges the rails instead takes
+       the straps above each rail at one potential, so current that runs
+       along a rail from one via stack to another next to the five feed
+       points, up to 49 uA a stack in the solver, is not in its figure.
+       With the solver's joins added, the model comes within 35% (``VSS``)
+       and 61% (``VDD``) of the solver's worst segments, not within 10%.
+       The drop along the rails is the solver's drop at the via stacks,
+       joins included, plus each rail's own drop from the model
+       (``runs/check-em-4.rst``).
    * - SRAM internals in DRC and LVS
      - The two SRAM types are black boxes. Their layouts are the kit's, and
        only their edges were checked.

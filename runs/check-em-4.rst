@@ -199,7 +199,31 @@ Figures in brackets are at the 1.32 V, 125 C current, and drops are at
 Release 1.2
 -----------
 
-RELEASE_1_2_CHECK_EM_4
+On the clean clone of ``runs/release-1.2.rst``, after pulling commit
+``c41c3db``, ``make check-em ECO=eco2`` ran on the power runs of that
+clone's whole run (``EM_SIGNOFF_DIR=build/signoff/whole_eco2``,
+``EM_FAST_DIR=build/signoff/em_fast_eco2``,
+``EM_SLOW_DIR=build/signoff/em_slow_eco2``, as ``make signoff ECO=eco2``
+gives them) and the DEF ``49b35c33...``, and passed:
+
+.. code-block:: text
+
+   em: VDD: Metal1 rails  0.546 of the limit typical,  0.595 at 1.32 V, 125 C, rail model segment at (3378.89, 253.26) ok
+   em: VDD: the solver's worst rail segment at (3261.92, 215.46), 0.1423 mA, 0.963 of the limit typical;
+            the model with joins 21.53 % apart on the worst segment and 0.0555 mA, 60.98 % apart, on the solver's (at most 65.0 %) ok
+   ir: VDD: worst drop with the rails 10.58 mV at 1.25 x, 0.88 % of 1.20 V (at most 2.0 %): 10.28 mV at the via stacks
+            and 0.31 mV along the Metal1 rail, at clkbuf_6_16_0__001097_ (2646.48, 230.58) ok
+   em: VSS: Metal1 rails  0.510 of the limit typical,  0.556 at 1.32 V, 125 C, rail model segment at (2037.38, 892.08) ok
+   em: VSS: the solver's worst rail segment at (3844.38, 1005.48), 0.1539 mA, 1.041 of the limit typical;
+            the model with joins 35.00 % apart on the worst segment and 0.1000 mA, 35.00 % apart, on the solver's (at most 65.0 %) ok
+   ir: VSS: worst drop with the rails 10.69 mV at 1.25 x, 0.89 % of 1.20 V (at most 2.0 %): 10.58 mV at the via stacks
+            and 0.11 mV along the Metal1 rail, at load_slew21632 (2238.72, 975.24) ok
+   em: PASS
+
+The spares sit on sites of decoupling cells and draw only leakage, so the
+rails of release 1.2 carry the currents of release 1.1 to the third
+decimal. The solver's worst segments are the same as in release 1.1, and
+so is the miss of the model with joins.
 
 Not checked
 -----------
