@@ -124,9 +124,11 @@ and the model with joins 61% (``VDD``) and 35% (``VSS``) off the solver's
 worst rail segments, within the 65% that ``make check-em`` allows and
 outside the 10% that was asked (``signoff/pending``, ``em_current``).
 
-Not run
--------
+CI and what was not run
+-----------------------
 
-CI was not run on a clean clone of the final commit of this release. The
+CI (``.ci/run`` with an empty ``HOME``) passed 17 of 17 steps in 1,795 s
+on a clean clone of commit ``23b5073``, the spare check's self-test among
+them, with no other run on the machine. The
 clone's build of releases 1.0 and 1.1 came from an earlier commit with the
 same inputs, as said above, not from an empty folder in the same run.
