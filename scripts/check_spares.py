@@ -770,6 +770,55 @@ def check_netlist(report, layout, masters, cells, spares, ties, def_pins):
                                        f"netlist and the DEF, {len(logic)} instances in both")
 
 
+def read_dont_touch(path, top):
+    """Dont-touch flags that scripts/spare_dont_touch.tcl read from the routed database."""
+    instances, nets, design, end = {}, {}, None, None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            if end is not None:
+                raise InputError(f"{path}:{number}: a line after the end line")
+            if fields[0] == "design" and len(fields) == 2 and design is None:
+                design = fields[1]
+            elif fields[0] in ("instance", "net") and len(fields) == 3 and fields[2] in ("0", "1"):
+                (instances if fields[0] == "instance" else nets)[fields[1]] = fields[2] == "1"
+            elif fields[0] == "end" and len(fields) == 3 and fields[1].isdigit() and fields[2].isdigit():
+                end = (int(fields[1]), int(fields[2]))
+            else:
+                raise InputError(f"{path}:{number}: cannot read '{line.strip()}'")
+    if design != top:
+        raise InputError(f"{path} is of design {design}, not {top}")
+    if end != (len(instances), len(nets)):
+        raise InputError(f"{path} has {len(instances)} instances and {len(nets)} nets, "
+                         f"and its end line {'is missing' if end is None else 'says ' + ' and '.join(map(str, end))}")
+    return instances, nets
+
+
+def tie_net_names(pins):
+    """Signal nets on the pins of the spares and ties."""
+    return {net for name in pins for net in pins[name].values()}
+
+
+def check_dont_touch(report, spares, ties, tie_nets, flags):
+    instances, nets = flags
+    failures = []
+    for name in sorted(spares + ties):
+        if name not in instances:
+            failures.append(f"{name} is not in the database's list")
+        elif not instances[name]:
+            failures.append(f"{name} has no dont_touch in the database")
+    for net in sorted(tie_nets):
+        if net not in nets:
+            failures.append(f"net {net} is not in the database's list")
+        elif not nets[net]:
+            failures.append(f"net {net} has no dont_touch in the database")
+    report.result("dont_touch", failures,
+                  f"{len(spares) + len(ties)} spares and ties and {len(tie_nets)} tie nets are dont_touch "
+                  f"in the routed database")
+
+
 def read_verilog(path, top):
     if not os.path.isfile(path):
         raise InputError(f"no netlist {path}")
@@ -789,6 +838,8 @@ def main():
     parser.add_argument("--synth", required=True, help="synthesized netlist, whose cells are counted")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF of the standard cells and the macros")
     parser.add_argument("--top", default="ldpc_dec")
+    parser.add_argument("--dont-touch", required=True,
+                        help="dont_touch flags of the spares and their nets, from scripts/spare_dont_touch.tcl")
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--distance", type=float, default=200.0,
                         help="Manhattan reach, um, from a logic cell to every cell of a group")
@@ -817,6 +868,7 @@ def main():
         if unknown:
             raise InputError(f"{len(unknown)} cell types of the netlist are in no LEF, first {unknown[0]}")
         synth_cells = len(read_verilog(args.synth, args.top))
+        flags = read_dont_touch(args.dont_touch, args.top)
     except (InputError, OSError, ValueError) as error:
         print(f"check-spares: FAIL, cannot read the inputs: {error}")
         return 2
@@ -838,6 +890,7 @@ def main():
     check_clock(report, layout, masters, cells, spare_names, def_pins)
     check_placed(report, layout, masters, spares, ties)
     check_netlist(report, layout, masters, cells, spares, ties, def_pins)
+    check_dont_touch(report, spares, ties, tie_net_names(def_pins), flags)
 
     failed = [check for check, passed in report.results if not passed]
     elapsed = time.time() - start

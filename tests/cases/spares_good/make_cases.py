@@ -59,6 +59,8 @@ class Block:
         self.ports = []
         self.uses = {"clk": "CLOCK", "clk_root": "CLOCK"}
         self.routed = set()
+        self.loose = set()
+        self.loose_nets = set()
 
     def add(self, name, master, x, row, pins=None):
         y = ROW_Y + row * ROW_HEIGHT
@@ -214,8 +216,19 @@ def write_synth():
     return "\n".join(lines) + "\n"
 
 
+def write_dont_touch(block):
+    spares = [name for name in block.instances if name.startswith("spare_")]
+    nets = sorted({net for name in spares for net in block.pins[name].values()})
+    lines = [f"design {TOP}"]
+    lines += [f"instance {name} {0 if name in block.loose else 1}" for name in spares]
+    lines += [f"net {net} {0 if net in block.loose_nets else 1}" for net in nets]
+    lines.append(f"end {len(spares)} {len(nets)}")
+    return "\n".join(lines) + "\n"
+
+
 def files_of(block, cut_short=False):
-    return {"block.def": write_def(block, cut_short), "block.v": write_netlist(block)}
+    return {"block.def": write_def(block, cut_short), "block.v": write_netlist(block),
+            "dont_touch.txt": write_dont_touch(block)}
 
 
 def bad_cases(good):
@@ -264,6 +277,12 @@ def bad_cases(good):
          netlist_edit=("spare_g000_nor2_a", "B", "spare_g000_tie_b"))
 
     case("spares_cut_short", "has no END DESIGN", cut_short=True)
+
+    block = case("spares_dont_touch", "spare_g001_aoi21 has no dont_touch in the database")
+    block.loose.add("spare_g001_aoi21")
+
+    block = case("spares_dont_touch_net", "net spare_g002_tie_b has no dont_touch in the database")
+    block.loose_nets.add("spare_g002_tie_b")
     return cases
 
 
