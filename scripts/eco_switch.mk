@@ -1,9 +1,10 @@
 # Release switch
 
 # Empty for release 1.0, or the name of an ECO: eco1 (eco/eco.mk) for
-# release 1.1, eco2 (eco2/eco2.mk) for release 1.2
+# release 1.1, eco2 (eco2/eco2.mk) for release 1.2, eco3 (eco3/eco3.mk) for
+# release 1.3
 ECO ?=
-RELEASE_ECOS = $(ECO_NAME) $(ECO2_NAME)
+RELEASE_ECOS = $(ECO_NAME) $(ECO2_NAME) $(ECO3_NAME)
 ifneq ($(strip $(ECO)),)
 ifeq ($(filter $(strip $(ECO)),$(RELEASE_ECOS)),)
 $(error ECO=$(ECO) is not a release: leave ECO empty for release 1.0, or set ECO to one of $(RELEASE_ECOS))
@@ -19,6 +20,11 @@ ifeq ($(strip $(ECO)),$(ECO2_NAME))
 SWITCH_BUILD = $(ECO2_BUILD)
 SWITCH_FINAL = $(ECO2_FINAL)
 SWITCH_RESULTS = $(ECO2_RESULTS)
+endif
+ifeq ($(strip $(ECO)),$(ECO3_NAME))
+SWITCH_BUILD = $(ECO3_BUILD)
+SWITCH_FINAL = $(ECO3_FINAL)
+SWITCH_RESULTS = $(ECO3_RESULTS)
 endif
 
 # The ECO's inputs for the checks and the hand-off. Synthesis, placement and
@@ -53,6 +59,14 @@ CHECK_ROUTED = $(if $(filter $(abspath $(SWITCH_FINAL)/$(DESIGN).def),$(abspath 
 # Equivalence of the routed netlist with the placed one of release 1.0
 EQUIV_ROOT = $(SWITCH_BUILD)/equiv
 EQUIV_ROUTED_NETLIST = $(SWITCH_FINAL)/$(DESIGN).v
+
+# Spare cells, which release 1.3 keeps
+ifeq ($(strip $(ECO)),$(ECO3_NAME))
+SPARES_DEF = $(SWITCH_FINAL)/$(DESIGN).def
+SPARES_NETLIST = $(SWITCH_FINAL)/$(DESIGN).v
+SPARES_DB = $(SWITCH_RESULTS)/6_final.odb
+SPARES_DONT_TOUCH = $(SWITCH_BUILD)/spares/dont_touch.txt
+endif
 
 # Hand-off views
 HANDOFF_DIR = build/handoff_$(ECO)

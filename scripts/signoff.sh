@@ -6,8 +6,9 @@ cd "$(dirname "$0")/.."
 DESIGN=ldpc_dec
 
 # Release 1.0, or an ECO on the routed database of the release before it
-# (eco1 for release 1.1, eco2 for release 1.2). An ECO has folders of its
-# own, and its checks get ECO on the make command line.
+# (eco1 for release 1.1, eco2 for release 1.2, eco3 for release 1.3). An
+# ECO has folders of its own, and its checks get ECO on the make command
+# line.
 ECO=${ECO:-}
 case "$ECO" in
   '')
@@ -17,15 +18,15 @@ case "$ECO" in
     suffix=
     eco_args=()
     ;;
-  eco1|eco2)
-    layout_target=$([ "$ECO" = eco1 ] && echo eco || echo eco2)
+  eco1|eco2|eco3)
+    layout_target=$([ "$ECO" = eco1 ] && echo eco || echo "$ECO")
     config=signoff/${DESIGN}_$ECO.toml
     routed_def=build/${DESIGN}_$ECO/final/$DESIGN.def
     suffix=_$ECO
     eco_args=(ECO="$ECO")
     ;;
   *)
-    echo "signoff: FAIL, ECO=$ECO is not a release: leave ECO empty for release 1.0, or set ECO=eco1 or ECO=eco2"
+    echo "signoff: FAIL, ECO=$ECO is not a release: leave ECO empty for release 1.0, or set ECO=eco1, eco2 or eco3"
     exit 1
     ;;
 esac
@@ -114,8 +115,8 @@ step bist make --no-print-directory bist-netlist-sim "${eco_args[@]}"
 step clocks make --no-print-directory check-clocks CLOCK_DB="$routed_def" "${eco_args[@]}"
 step floorplan make --no-print-directory check-floorplan CHECK_DEF="$routed_def" "${eco_args[@]}"
 step equiv make --no-print-directory equiv-routed "${eco_args[@]}"
-if [ "$ECO" = eco2 ]; then
-  step spares make --no-print-directory check-spares
+if [ "$ECO" = eco2 ] || [ "$ECO" = eco3 ]; then
+  step spares make --no-print-directory check-spares "${eco_args[@]}"
 fi
 
 echo "signoff: summary${ECO:+ of ECO $ECO}"
