@@ -23,7 +23,7 @@ $(ECO3_START_SPEF)/slow_1p08V_125C.spef: $(ECO2_FINAL)/$(DESIGN).def
 # over sign-off's on release 1.2 (0.031 and 0.037 ns) and some room, and
 # the slew limit less 20%, as in release 1.1. Each round has a stamp of its
 # own files and settings.
-ECO3_ROUNDS = hold size clock
+ECO3_ROUNDS = hold clock
 ECO3_ROUND_DB = $(ECO3_BUILD)/round/$(lastword $(ECO3_ROUNDS)).odb
 ECO3_COMMON = eco3/eco3_round.tcl eco3/eco3_procs.tcl eco/eco_procs.tcl eco/ldpc_dec_eco1.sdc
 ECO3_MARGINS = ECO3_SETUP_MARGIN=0.25 ECO3_HOLD_MARGIN=0.15 ECO3_SLEW_LIMIT=0.80 \
@@ -39,9 +39,9 @@ ECO3_START_FAST_hold = $(ECO3_START_SPEF)/fast_1p32V_m40C.spef
 ECO3_START_DB_size = $(ECO3_BUILD)/round/hold.odb
 ECO3_START_SLOW_size = $(ECO3_BUILD)/round/hold.end.slow.spef
 ECO3_START_FAST_size = $(ECO3_BUILD)/round/hold.end.fast.spef
-ECO3_START_DB_clock = $(ECO3_BUILD)/round/size.odb
-ECO3_START_SLOW_clock = $(ECO3_BUILD)/round/size.end.slow.spef
-ECO3_START_FAST_clock = $(ECO3_BUILD)/round/size.end.fast.spef
+ECO3_START_DB_clock = $(ECO3_BUILD)/round/hold.odb
+ECO3_START_SLOW_clock = $(ECO3_BUILD)/round/hold.end.slow.spef
+ECO3_START_FAST_clock = $(ECO3_BUILD)/round/hold.end.fast.spef
 
 $(ECO3_BUILD)/stamps/round_%.sha256: FORCE
 	@mkdir -p $(@D)
@@ -51,7 +51,7 @@ $(ECO3_BUILD)/stamps/round_%.sha256: FORCE
 .SECONDARY: $(foreach round,$(ECO3_ROUNDS),$(ECO3_BUILD)/stamps/round_$(round).sha256 $(ECO3_BUILD)/round/$(round).odb)
 $(ECO3_BUILD)/round/hold.odb: $(ECO2_ROUND_DB) $(ECO3_START_SPEF)/slow_1p08V_125C.spef
 $(ECO3_BUILD)/round/size.odb: $(ECO3_BUILD)/round/hold.odb
-$(ECO3_BUILD)/round/clock.odb: $(ECO3_BUILD)/round/size.odb
+$(ECO3_BUILD)/round/clock.odb: $(ECO3_BUILD)/round/hold.odb
 $(ECO3_BUILD)/round/%.odb: $(ECO3_BUILD)/stamps/round_%.sha256 $(ECO_SDC) $(ECO_RCX_SLOW) $(ECO_RCX_FAST)
 	rm -f $(@D)/$*.*
 	mkdir -p $(@D) $(ECO3_RESULTS) $(ECO3_LOGS) $(ECO3_REPORTS)
