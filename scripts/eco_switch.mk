@@ -51,6 +51,12 @@ EM_DEF = $(SWITCH_FINAL)/$(DESIGN).def
 # node, so its Metal1 rail currents take paths that the layout does not
 # have (signoff/pending, em_current): the rail model judges the rails
 EM_RAIL_CURRENTS = model
+# Release 1.1 is judged as it was signed off, with no layout network of its
+# own: that network was solved for release 1.2, whose rails carry the
+# currents of release 1.1 to the third decimal, and for release 1.3
+ifeq ($(strip $(ECO)),$(ECO_NAME))
+EM_LAYOUT_RAILS =
+endif
 
 # Clock and floorplan checks
 CLOCK_REPORT = $(SWITCH_BUILD)/reports/clocks.rpt

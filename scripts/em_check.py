@@ -1316,8 +1316,9 @@ def check_rails(net, design, layers, vias, masters, watts, supply, rails, args, 
         for x, voltage, sink in zip(xs, voltages, sinks):
             if sink:
                 stack_currents[(x, rail["y"])] = voltage * sink
-        for index, conductance in enumerate(conductances):
-            current = abs(voltages[index] - voltages[index + 1]) * conductance
+        rail["segments"] = (xs, [abs(voltages[index] - voltages[index + 1]) * conductance
+                                  for index, conductance in enumerate(conductances)])
+        for index, current in enumerate(rail["segments"][1]):
             if worst is None or current > worst[0]:
                 worst = (current, (xs[index] + xs[index + 1]) / 2, rail["y"], rail["width"])
     if worst is None:
@@ -1455,6 +1456,77 @@ def check_joins(net, rails, model, args):
         return [f"{net}: the rail model with the solver's pin joins gives {current * 1000:.4f} mA on its worst rail "
                 f"segment and {at_solver * 1000:.4f} mA at ({middle[0]:.2f}, {middle[1]:.2f}), where the solver has "
                 f"{solver_current * 1000:.4f} mA, {max(worst_gap, place_gap):.2f} % apart"]
+    return []
+
+
+def read_layout_rails(path, layout):
+    """Worst segment of each rail in the layout network of scripts/pg_network.py, by net, for the DEF it was
+    written for."""
+    try:
+        file = open(path, newline="")
+    except OSError as error:
+        fail_input(path, f"not readable ({error.strerror})")
+    with file:
+        first = file.readline()
+        match = re.search(r"DEF sha256 ([0-9a-f]{64})", first)
+        if not first.startswith("#") or match is None:
+            fail_input(path, "the first line names no DEF sha256")
+        if match.group(1) != file_digest(layout):
+            fail_input(path, f"was written for the DEF {match.group(1)[:8]}, not for {layout} "
+                             f"({file_digest(layout)[:8]})")
+        reader = csv.reader(file)
+        header = next(reader, None)
+        names = ["net", "rule", "y", "x0", "x1", "width", "current"]
+        if header != names:
+            fail_input(path, f"unexpected header {header}")
+        rows = {}
+        for row in reader:
+            if len(row) != len(names):
+                fail_input(path, f"line {reader.line_num + 1} not read: {','.join(row)}")
+            values = [number(value, path, f"line {reader.line_num + 1}") for value in row[2:]]
+            rows.setdefault((row[0], row[1]), []).append(dict(zip(names[2:], values)))
+    return rows
+
+
+def compare_layout(net, model, rows, args):
+    """The rail model against the worst rail segments of the layout network, at their worst and at the layout's."""
+    layer = model["layer"]
+    if not rows:
+        return [f"{net}: {args.layout_rails} holds no rail of {net} by the rule {args.layout_rule}"]
+    layout = max(rows, key=lambda row: row["current"])
+    middle = (layout["x0"] + layout["x1"]) / 2
+    worst = None
+    at_layout = None
+    for rail in model["rails"]:
+        if "segments" not in rail:
+            continue
+        xs, currents = rail["segments"]
+        for index, current in enumerate(currents):
+            if worst is None or current > worst[0]:
+                worst = (current, (xs[index] + xs[index + 1]) / 2, rail["y"])
+        if abs(rail["y"] - layout["y"]) < 1e-4 and rail["span"][0] <= middle <= rail["span"][1]:
+            # Take the largest current of the model's segments near the layout's, since the solver lands a via
+            # stack anywhere on its footprint and the model at its middle
+            low, high = layout["x0"] - args.layout_reach, layout["x1"] + args.layout_reach
+            near = [current for index, current in enumerate(currents) if xs[index] <= high and xs[index + 1] >= low]
+            if near:
+                at_layout = max(near)
+    if worst is None or at_layout is None:
+        return [f"{net}: the rail model has no current on the {layer} rail at ({middle:.2f}, {layout['y']:.2f}) "
+                f"where the layout network has its worst segment"]
+    current, x, y = worst
+    worst_gap = (current - layout["current"]) / layout["current"] * 100
+    place_gap = (at_layout - layout["current"]) / layout["current"] * 100
+    verdict = "FAIL" if max(abs(worst_gap), abs(place_gap)) > args.layout_tolerance else "ok"
+    print(f"em: {net}: layout network of {args.layout_rails} (rule {args.layout_rule}): worst {layer} rail segment "
+          f"({layout['x0']:.2f} to {layout['x1']:.2f}, {layout['y']:.2f}), {layout['current'] * 1000:.4f} mA; the "
+          f"rail model {current * 1000:.4f} mA at ({x:.2f}, {y:.2f}), {worst_gap:+.2f} %, and "
+          f"{at_layout * 1000:.4f} mA within {args.layout_reach:g} um of the layout's segment, {place_gap:+.2f} % "
+          f"(at most {args.layout_tolerance} % either way) {verdict}")
+    if verdict == "FAIL":
+        return [f"{net}: the rail model gives {current * 1000:.4f} mA on its worst rail segment and "
+                f"{at_layout * 1000:.4f} mA near ({middle:.2f}, {layout['y']:.2f}), where the layout network has "
+                f"{layout['current'] * 1000:.4f} mA, {max(abs(worst_gap), abs(place_gap)):.2f} % apart"]
     return []
 
 
@@ -1852,6 +1924,17 @@ def main():
                              "model with the solver's pin joins")
     parser.add_argument("--join-tolerance", type=float, default=10.0,
                         help="percent between the solver's worst rail segment and the rail model with its pin joins")
+    parser.add_argument("--layout-rails",
+                        help="worst segment of each rail in the layout network (scripts/pg_network.py --rails-out), "
+                             "to compare the rail model with")
+    parser.add_argument("--layout-rule", choices=("split", "nearest"), default="split",
+                        help="which of its rules: each cell's current shared among its pin terminals, or at the "
+                             "nearest one")
+    parser.add_argument("--layout-reach", type=float, default=1.1,
+                        help="um on either side of the layout network's worst segment within which the rail model's "
+                             "segments are compared with it, half the footprint of a via stack on the rails")
+    parser.add_argument("--layout-tolerance", type=float, default=10.0,
+                        help="percent between the rail model and the layout network's worst rail segment")
     parser.add_argument("--rail-kcl-tolerance", type=float, default=0.005,
                         help="mA between the two currents at a solver node inside a rail that are reported")
     parser.add_argument("--leakage-tolerance", type=float, default=1.0,
@@ -1912,6 +1995,9 @@ def main():
                       f"allowed {layer['dc'] * args.density_fraction:.3f}")
 
         watts = None
+        layout_rails = None
+        if args.rail_currents == "model" and args.layout_rails:
+            layout_rails = read_layout_rails(args.layout_rails, args.def_file)
         if args.rail_currents == "model":
             print("em: rails judged by the rail model: each rail a chain of resistors between its via stacks, "
                   "fed by the power of each cell; the solver's rail segments are shown and not judged")
@@ -1953,6 +2039,12 @@ def main():
                 if model:
                     failures += compare_rails(net, rails, model, args)
                     failures += check_joins(net, rails, model, args)
+                    if layout_rails is None:
+                        print(f"em: {net}: the rail model is not compared with a layout network "
+                              f"(no --layout-rails)")
+                    else:
+                        failures += compare_layout(net, model, layout_rails.get((net, args.layout_rule), []),
+                                                   args)
             feed_power = feed * supply * 1000
             gap = abs(feed_power - power) / power * 100
             verdict = "FAIL" if gap > args.power_tolerance else "ok"

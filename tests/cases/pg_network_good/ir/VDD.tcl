@@ -1,0 +1,2 @@
+set net VDD
+source [file join [file dirname [info script]] .. layout.tcl]
