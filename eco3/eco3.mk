@@ -81,7 +81,7 @@ $(ECO3_FINAL)/$(DESIGN).gds: $(ECO3_FINAL)/$(DESIGN).def $(ECO_METAL_FILL_STAMP)
 	  > $(ECO3_LOGS)/6_metal_fill.log 2>&1; status=$$?; cat $(ECO3_LOGS)/6_metal_fill.log; exit $$status
 	cp $(ECO3_RESULTS)/6_final_fill.gds $@
 
-.PHONY: eco3 eco3-files check-eco3 picture-eco3 power-split power-table power-round power-table-selftest
+.PHONY: eco3 eco3-files check-eco3 picture-eco3 power-split power-table power-round power-table-selftest cell-changes
 eco3:
 	$(MAKE) --no-print-directory eco2
 	$(MAKE) --no-print-directory eco3-files
@@ -92,6 +92,13 @@ eco3-files: $(ECO3_FINAL)/$(DESIGN).def $(ECO3_FINAL)/$(DESIGN).gds
 check-eco3: $(ECO3_FINAL)/$(DESIGN).def
 	python3 scripts/check_routed.py --drc-report $(ECO3_REPORTS)/eco_route_drc.rpt \
 	  --report $(ECO3_LOGS)/6_report.json --pending signoff/pending
+
+# Cells that ECO 3 removed, added and resized, from the routed DEFs of
+# releases 1.2 and 1.3
+cell-changes: $(ECO3_FINAL)/$(DESIGN).def
+	mkdir -p build/power
+	python3 scripts/cell_changes.py --before $(ECO2_FINAL)/$(DESIGN).def --after $(ECO3_FINAL)/$(DESIGN).def \
+	  --out build/power/cell_changes_eco3.rst
 
 # Picture of the routed layout
 picture-eco3:
