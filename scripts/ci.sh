@@ -100,7 +100,8 @@ step four-state make --no-print-directory four-state-sim
 step bist make --no-print-directory bist-netlist-sim
 step selftests make --no-print-directory scan-shift-sim-selftest four-state-sim-selftest \
   bist-netlist-sim-selftest check-floorplan-selftest check-clocks-selftest check-em-selftest \
-  handoff-selftest pin-table-selftest metal-fill-selftest check-spares-selftest power-table-selftest
+  handoff-selftest pin-table-selftest metal-fill-selftest check-spares-selftest power-table-selftest \
+  em-network-selftest
 join_background
 
 echo "ci: summary"
