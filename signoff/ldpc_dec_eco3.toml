@@ -27,8 +27,7 @@ gds = "$eco/final/ldpc_dec.gds"
 [frozen]
 start = "$start/final/ldpc_dec.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic"]
-except = ["hold*", "eco_hold_*"]
-reason = "release 1.3 takes out the hold buffers of the flow's and of release 1.1's hold repair (hold*, eco_hold_*) whose ends keep the hold margin without them, for power. Placement is not kept: the repair that mends the routed wires resized 29 start cells, which legalization moved. The clock tree is not kept: round clock gives 2,107 of its leaf drivers a drive of 2, and make check-clocks shows its insertion delay and the offset of s_axi_aclk"
+reason = "release 1.3 takes out the hold buffers of the flow's and of release 1.1's hold repair (hold*, eco_hold_*) whose ends keep the hold margin without them, for power; buffers may change under the logic item, so they need no except entry. Placement is not kept: the repair that mends the routed wires resized 29 start cells, which legalization moved. The clock tree is not kept: round clock gives 2,107 of its leaf drivers a drive of 2, and make check-clocks shows its insertion delay and the offset of s_axi_aclk"
 
 # Leave out the deck's extra rules, as at a release of over 10,000 cells.
 # The fill of the ECO's GDS is held to the kit's density rules.
