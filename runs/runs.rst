@@ -36,6 +36,11 @@ release-1.1  2026-12-22  ECO, GDS     +0.284    0.0         +0.144  ECO         
 release-1.1  2026-12-22  ECO, GDS     +0.284    0.0         +0.144  ECO         0          3,624,275          121f182
 eco2-r1      2026-12-22  ECO, GDS     \-        \-          \-      ECO         0          3,652,075          24b0aa4
 release-1.2  2026-12-22  ECO, GDS     +0.284    0.0         +0.144  ECO         0          3,652,075          02f477b
+eco3-hold    2026-12-23  ECO round    +0.283    0.0         +0.158  ECO         0          3,516,361          f93e8b2
+eco3-size    2026-12-23  ECO round    \-        \-          \-      ECO         21,        \-                 f1ae870
+                                                                                stopped
+eco3-clock   2026-12-23  ECO round    +0.314    0.0         +0.167  ECO         0          3,512,774          f93e8b2
+release-1.3  2026-12-23  ECO, GDS     +0.276    0.0         +0.135  ECO         0          3,512,774          f93e8b2
 ===========  ==========  ===========  ========  ==========  ======  ==========  =========  =================  ======
 
 For routes 7 to 13 the overflow and area were read afterwards from the
@@ -80,3 +85,15 @@ not read its netlist, whose tie nets had the names of their tie cells, so
 it has no sign-off slack. Release 1.2 is the round with renamed tie nets,
 rebuilt by ``make signoff ECO=eco2`` on a clean clone of ``02f477b``
 (``release-1.2.rst``); its DEF has the SHA-256 ``49b35c33...``.
+
+The ECO 3 rows are the rounds of ``make eco3`` on the routed database of
+release 1.2 (``runs/eco-3.rst``). Their slacks are the router's extraction
+at the end of each round, which read release 1.2 0.031 ns (setup) and
+0.037 ns (hold) above the sign-off, and their area is the round's report
+with the macros. Rounds hold and clock were built on the clean clone of
+release 1.3 and gave the figures of their development builds; round size
+was built once from commit ``f1ae870``, on the hold round of that commit,
+and stopped after three detailed routes left 72, 27 and 21 violations, so
+it has no slack. Release 1.3 is round clock with the fill and the finish,
+built and judged by ``make signoff ECO=eco3`` on the clean clone
+(``release-1.3.rst``); its DEF has the SHA-256 ``72681e11...``.
