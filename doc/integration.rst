@@ -142,6 +142,106 @@ Setup (+0.284 ns), hold (+0.144 ns), the worst slew (0.987 ns), the drop
 (0.89% at 1.25 times peak), the clock insertion delay (2.295 ns) and the
 EM figures of the rail model (0.546 and 0.510) are those of release 1.1.
 
+Release 1.3
+-----------
+
+Release 1.3 is an ECO on the routed database of release 1.2
+(``runs/eco-3.rst``) that lowers its power at peak load. It takes out the
+hold buffers that the release margins do not need and gives the leaf
+drivers of the clock tree a smaller size; the repair of the rerouted wires
+adds 2,741 buffers back. Outline, pins, pin order, ports, logic and the
+spare groups are those of release 1.2, so this guide and the tables above
+hold for it, except for the figures below, which come from the whole
+sign-off of release 1.3 and the checks of ``make signoff ECO=eco3``
+(``runs/release-1.3.rst``). Its hand-off views are built by
+``make handoff ECO=eco3`` into ``build/handoff_eco3/``.
+
+Release 1.3 misses its own power goal of 211.0 mW (``signoff/pending``,
+``ldpc_dec_eco3:goals:power_mw``); every limit of this guide holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - power at peak load, typical corner
+     - 222.29 mW
+     - 214.02 mW
+   * - power at 1.32 V with 125 C leakage
+     - 266.7 mW
+     - 257.1 mW
+   * - leakage at peak load, typical corner
+     - 0.110 mW
+     - 0.117 mW
+   * - supply current per rail, peak load
+     - 185.2 mA (222.29 mW at 1.20 V)
+     - 178.3 mA (``scripts/pin_table.py`` on the whole run's ir files)
+   * - tap currents at peak load, ``VDD`` taps 1 to 5
+     - not tabulated (release 1.0's are under `Pins`_)
+     - 29.7, 37.7, 42.6, 38.7 and 29.6 mA (``doc/integration_pins_eco3.rst``)
+   * - tap currents at peak load, ``VSS`` taps 1 to 5
+     - not tabulated
+     - 30.0, 37.6, 42.4, 38.3 and 30.0 mA
+   * - static drop at peak load, worse rail
+     - 0.71% (8.51 mV)
+     - 0.68% (8.19 mV)
+   * - static drop at 1.25 times peak, worse rail
+     - 0.89%
+     - 0.86%, each Metal1 rail's own drop (0.31 mV at most) included
+   * - worst Metal1 rail by the rail model, share of the EM allowance
+     - 0.546 (``VDD``), 0.595 at 1.32 V and 125 C
+     - 0.544 (``VDD``), 0.595 at 1.32 V and 125 C; the model 7.53% from the layout network (``make em-network ECO=eco3``)
+   * - setup, func and bist, slow corner
+     - +0.284 ns
+     - +0.276 ns
+   * - hold, every mode, fast corner
+     - +0.144 ns
+     - +0.135 ns
+   * - worst slew, slow corner
+     - 0.987 ns
+     - 0.977 ns
+   * - clock insertion delay, slow corner
+     - 2.295 ns
+     - 2.384 ns
+   * - ``s_axi_aclk`` against ``clk``
+     - 0.197 ns early
+     - 0.236 ns early
+   * - standard cell area, fill aside
+     - 2,203,364 um2
+     - 2,064,063 um2
+   * - decoupling cells (``decap_8`` and ``decap_4``)
+     - 90,826 and 19,075
+     - 102,079 and 18,778
+   * - density, Metal2, Metal3, Metal4
+     - 35.7%, 37.3%, 40.9%
+     - 36.3%, 37.2%, 40.8% (``eco/metal_fill.py``'s log); the kit's density deck passes
+   * - spare cells
+     - 1,793 in 163 groups, worst logic cell 189.6 um away
+     - the same groups, worst logic cell 190.1 um away (a hold buffer
+       of ECO 3)
+
+The clock arrives later at the registers than in release 1.2 (insertion
+2.384 ns against 2.295 ns), since the leaves drive their registers with
+half the drive. The port budgets of `Port budgets`_ are unchanged, and
+the sign-off timed every port against them with the new tree: the worst
+hold of release 1.3 is an LLR input into its pin register, +0.135 ns at
+the fast corner. Take the clock latencies of the hand-off's timing models
+of release 1.3 (``make handoff ECO=eco3``) where the chip balances its
+own registers against the block's ports.
+
+The pin and tap tables of release 1.3 (``doc/integration_pins_eco3.rst``;
+the pins are those of release 1.0) were written on the clean clone of
+``runs/release-1.3.rst`` with:
+
+.. code-block:: text
+
+   python3 scripts/pin_table.py --def build/ldpc_dec_eco3/final/ldpc_dec.def \
+     --order flow/pin_order.cfg --ir build/signoff/whole_eco3 \
+     --run 'the whole sign-off of release 1.3 (``make signoff ECO=eco3``, ``runs/release-1.3.rst``)' \
+     --out doc/integration_pins_eco3.rst
+
 Spare cells and metal-only changes
 ----------------------------------
 
