@@ -281,6 +281,8 @@ Not checked
   the worst layout segment, 0.592 of the allowance, would stay under it.
 * The worst cell drop of the layout network (8.99 mV at peak load on
   ``VSS``) is printed and not judged.
-* Releases 1.0 and 1.1 were not analysed. ``make check-em ECO=eco1`` has no
-  rows file and cannot run in model mode until ``make em-network ECO=eco1``
-  writes one, or ``EM_LAYOUT_RAILS`` is given.
+* Releases 1.0 and 1.1 were not analysed. Release 1.1 keeps the check it
+  was signed off with (``EM_LAYOUT_RAILS`` is empty for ``ECO=eco1`` in
+  ``scripts/eco_switch.mk``), and its rails carry the currents of release
+  1.2 to the third decimal. Release 1.0 is judged in solver mode, where
+  the rows file is not read.
