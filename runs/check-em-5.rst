@@ -284,5 +284,5 @@ Not checked
 * Releases 1.0 and 1.1 were not analysed. Release 1.1 keeps the check it
   was signed off with (``EM_LAYOUT_RAILS`` is empty for ``ECO=eco1`` in
   ``scripts/eco_switch.mk``), and its rails carry the currents of release
-  1.2 to the third decimal. Release 1.0 is judged in solver mode, where
+  1.2 within 0.001 of the allowance (``VDD`` 0.546 in both, ``VSS`` 0.509 and 0.510). Release 1.0 is judged in solver mode, where
   the rows file is not read.
