@@ -3,7 +3,8 @@ Release 1.3
 
 Release 1.3 is ECO 3 of ``runs/eco-3.rst``, power recovery on the routed
 database of release 1.2. It was built and judged on one clean clone,
-beside the sign-offs of releases 1.0 and 1.1 on the same clone. Its power
+beside the sign-offs of releases 1.0 and 1.1 on the same clone, and
+release 1.2 was signed off again there after it. Its power
 goal is missed and stands open in ``signoff/pending``, so it is not
 signed off, and the sign-off with the release bars was not run.
 
@@ -30,13 +31,17 @@ an input of the layout:
   start of release 1.1, the check steps of release 1.3 but ``em``, and
   the run of the frozen table alone;
 * ``97700aa`` adds the rows of the layout network: the ``em`` step of
-  release 1.3, the hand-off and the third, passing run of release 1.1.
+  release 1.3, the hand-off and the third, passing run of release 1.1;
+* ``b54ef4a`` changes records, the README and the pending list only: the
+  run of release 1.2, on 2026-12-23 from 12:42 to 13:57 UTC.
 
 Release 1.0 ran at ``f93e8b2``.
 
-Every whole sign-off ran at ``SIGNOFF_JOBS=6`` and ``EM_JOBS=2``, two at
-a time at most, and the layout at 8 threads beside them; the timings
-below are of runs that shared the 15 cores.
+Every whole sign-off but that of release 1.2 ran at ``SIGNOFF_JOBS=6``
+and ``EM_JOBS=2``, two at a time at most, and the layout at 8 threads
+beside them; the timings below are of runs that shared the 15 cores.
+Release 1.2 ran alone, at the defaults ``SIGNOFF_JOBS=8`` and
+``EM_JOBS=4``.
 
 Release 1.3: make signoff ECO=eco3
 ----------------------------------
@@ -166,14 +171,37 @@ Release 1.1 is so signed off again after the release switch was fixed in
 ``c41c3db``, with the figures of its release; its ``--record`` wrote the
 ``ldpc_dec_eco1`` rows of ``runs/signoff.csv`` with the same values.
 
-Release 1.2 (``make signoff ECO=eco2``) was not run to its end at the
-release commit. A start at ``a86152b`` was stopped in its first items to
-keep memory for the network solve of release 1.3 and the run of release
-1.1, since two whole runs side by side had used up the 47 GB of the
-machine once in this release already, and there was no time left for it
-alone. Its layout was rebuilt on the clone as the start of ECO 3 with the
-DEF of its release (SHA-256 ``49b35c33...``), and its sign-off record
-stands in ``runs/release-1.2.rst``; this is an open point of release 1.3.
+Release 1.2 (``make signoff ECO=eco2 SIGNOFF_FLAGS=--record``): PASSED in
+4,495 s at commit ``b54ef4a``, run alone on the same clone (8 jobs for the
+whole run, 4 for the power runs of the EM check), after a start at
+``a86152b`` had been stopped in its first items to keep memory for the
+network solve of release 1.3 and the run of release 1.1:
+
+.. code-block:: text
+
+   signoff: [layout] PASS in 50 s
+   signoff: [whole] PASS in 4067 s
+   signoff: [em] PASS in 236 s          (rail model VDD 0.546, VSS 0.510; drop with the rails 0.89% at 1.25 x)
+   signoff: [scan] PASS in 8 s
+   signoff: [four-state] PASS in 1 s
+   signoff: [bist] PASS in 6 s
+   signoff: [clocks] PASS in 18 s
+   signoff: [floorplan] PASS in 3 s
+   signoff: [equiv] PASS in 92 s
+   signoff: [spares] PASS in 14 s
+   PASS  frozen       8 of 8 items passed, 1201 s
+   PASS  goals        13 of 13 items passed, 0 s
+   SIGNOFF PASS ldpc_dec_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The layout step found the DEF of the release built (SHA-256
+``49b35c33...``, as in ``runs/release-1.2.rst``). The figures are those of
+release 1.2: setup +0.284 ns, hold +0.144 ns, 222.29 mW, the rail model at
+0.546 (VDD) and 0.510 (VSS) of the allowance and 7.63% and 1.44% from the
+layout network, 2,282 spares and ties and 489 tie nets dont_touch in the
+routed database. Its ``--record`` wrote the ``ldpc_dec_eco2`` rows of
+``runs/signoff.csv`` with the same values, so the file did not change.
+Releases 1.0, 1.1 and 1.2 have so been rebuilt and signed off again at the
+release commits of release 1.3, on one clone.
 
 Release bars
 ------------
@@ -243,7 +271,6 @@ ECO 3, which no CI step reads, and the tools table.
 Not run at the release commit:
 
 * The sign-off with the release bars of release 1.3 (see Release bars).
-* ``make signoff ECO=eco2`` (release 1.2), see above.
 * Release 1.3 was not run from an empty build folder in one target: the
   clone built the layouts with ``make eco3`` and then ran
   ``make signoff ECO=eco3``, whose layout step found them built.
