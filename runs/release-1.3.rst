@@ -6,7 +6,8 @@ database of release 1.2. It was built and judged on one clean clone,
 beside the sign-offs of releases 1.0 and 1.1 on the same clone, and
 release 1.2 was signed off again there after it. Its power
 goal is missed and stands open in ``signoff/pending``, so it is not
-signed off, and the sign-off with the release bars was not run.
+signed off, and the sign-off with the release bars failed on that goal
+alone.
 
 The clone
 ---------
@@ -33,7 +34,9 @@ an input of the layout:
 * ``97700aa`` adds the rows of the layout network: the ``em`` step of
   release 1.3, the hand-off and the third, passing run of release 1.1;
 * ``b54ef4a`` changes records, the README and the pending list only: the
-  run of release 1.2, on 2026-12-23 from 12:42 to 13:57 UTC.
+  run of release 1.2, on 2026-12-23 from 12:42 to 13:57 UTC;
+* ``e1a009f`` records that run: the sign-off with the release bars of
+  release 1.3.
 
 Release 1.0 ran at ``f93e8b2``.
 
@@ -206,15 +209,31 @@ release commits of release 1.3, on one clone.
 Release bars
 ------------
 
-The sign-off with the release bars (``signoff run
-signoff/ldpc_dec_eco3.toml --release``) was not run. It cannot pass while
-the power goal is open, since the release bars allow nothing open, and a
-whole run takes about two hours on this machine beside another; the time
-and memory went to the sign-offs above. The items that it would add to
-the whole run are the lock and the record: the lock passed in the whole
-run, and ``--record`` wrote the ``ldpc_dec_eco3`` rows of
-``runs/signoff.csv`` (setup 0.275861 ns, hold 0.134889 ns, 214.024 mW,
-cell area 2,064,063 um2), which are committed with this record.
+The sign-off with the release bars ran on the same clone at commit
+``e1a009f`` (records only since ``97700aa``), alone, after release 1.2:
+``signoff run signoff/ldpc_dec_eco3.toml --release --out
+build/signoff/release_eco3 -j 8``, from 14:17 to 15:26 UTC. It failed on
+the power goal alone, as it must while the goal is open, since the
+release bars allow nothing open:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 858 s
+   PASS  ir           2 of 2 items passed, 2702 s
+   PASS  lvs          11 of 11 items passed, 3346 s
+   PASS  mutants      2 of 2 items passed, 3900 s
+   PASS  drc          3 of 3 items passed, 4096 s
+   PASS  routing      6 of 6 items passed, 4635 s
+   FAIL  goals        13 of 14 items passed, 0 s
+           fail power_mw: 214.02 (at most 211) [open: release 1.3 takes 214.02 mW at peak load ...]
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL ldpc_dec_eco3 (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
+
+Every other check passed under the release bars, the record among them:
+the ``ldpc_dec_eco3`` rows of ``runs/signoff.csv`` that the whole run's
+``--record`` wrote (setup 0.275861 ns, hold 0.134889 ns, 214.024 mW, cell
+area 2,064,063 um2) match this run's figures. Release 1.3 is so held
+back from sign-off by its power goal alone.
 
 Hand-off
 --------
@@ -270,7 +289,6 @@ ECO 3, which no CI step reads, and the tools table.
 
 Not run at the release commit:
 
-* The sign-off with the release bars of release 1.3 (see Release bars).
 * Release 1.3 was not run from an empty build folder in one target: the
   clone built the layouts with ``make eco3`` and then ran
   ``make signoff ECO=eco3``, whose layout step found them built.
