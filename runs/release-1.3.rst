@@ -282,10 +282,20 @@ CI (``.ci/run`` with ``HOME`` set to an empty folder) passed 17 of 17
 steps on a clean clone of commit ``a86152b``, the network solve's
 self-test among its self-tests, in 4,127 s, beside the whole runs of
 releases 1.3 and 1.1 on the release clone; its ECO step took 2,523 s of
-that, against 1,050 s on a machine to itself (``runs/release-1.2.rst``).
-That is over the 30-minute aim and under the 180-minute limit. The later
-commits change documents, records, the rows file of the rail check for
-ECO 3, which no CI step reads, and the tools table.
+that. On a clean clone of commit ``babc7c2``, with an empty build folder
+and no other run on the machine, CI passed 17 of 17 steps in 3,397 s
+(``flow`` 157 s, ``early`` 142 s, ``route`` 460 s, ``eco`` 2,304 s,
+``function`` 635 s beside them, ``selftests`` 143 s). The ``eco`` step
+builds ECO 1 from the routed design of release 1.0, start extraction
+included, and its DEF came out as that of release 1.1 (SHA-256
+``5debee7d...``). CI is so over its 30-minute aim, by the build of ECO 1,
+and under the 180-minute limit. On commit ``1ee84da``, also with nothing
+else on the machine, the ECO step took 1,196 s and CI 1,761 s
+(``runs/release-1.1.rst``); ECO 1 has since been built with the release
+switch fixed in ``c41c3db``, whose DEF is ``5debee7d...`` where it was
+``34488b17...``. Where the step's time grew was not measured. (This record
+gave before an ECO step of 1,050 s on a machine to itself: that was the
+CI run of commit ``f032c19``, beside whole run 6 of release 1.1.)
 
 Not run at the release commit:
 
