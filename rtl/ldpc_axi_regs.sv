@@ -270,7 +270,7 @@ module ldpc_axi_regs (
   always_comb begin
     case (read_word)
       ID: read_value = ID_VALUE;
-      STATUS: read_value = {11'd0, output_frames, 3'd0, input_frames, 4'd0, bist_passed, bist_done, bist_halted, core_busy};
+      STATUS: read_value = {11'd0, output_frames, 3'd0, input_frames, 4'd0, bist_passed && bist_done, bist_done, bist_halted, core_busy};
       BIST_RESULT: read_value = {16'd0, bist_fail};
       PARAMS: read_value = {8'd0, 8'd15, 8'd22, 2'd0, 6'(ldpc_pkg::PAIRS)};
       LIMIT: read_value = {26'd0, cfg_limit};

@@ -91,6 +91,8 @@ module ldpc_bist (
 
   // A request level that is already high when reset ends is not taken, so
   // that a TAP still holding BIST_RUN does not restart the test after rst_n.
+  // The TAP lowers the level at every instruction scan, so each BIST_RUN
+  // loaded after that makes an edge of its own.
   always_ff @(posedge gated_clk or negedge local_reset_n) begin
     if (!local_reset_n) begin
       request_seen <= 1'b1;
@@ -179,15 +181,18 @@ module ldpc_bist (
           end
         end
         CLOSE: begin
-          // let the last compares finish, then switch back with enables low either side
+          // Let the last compares finish, then switch back with enables low
+          // either side. The fail flags are final once the compares have
+          // finished, so passed is set there, four cycles before done, and
+          // both cross to jtag_tck settled before done does.
           if (wait_count == 3'd0) begin
             if (test_enable) begin
               test_enable <= 1'b0;
               wait_count <= 3'd3;
+              passed <= fail_flags == 16'd0;
             end else begin
               state <= FINISHED;
               done <= 1'b1;
-              passed <= fail_flags == 16'd0;
             end
           end else begin
             wait_count <= wait_count - 3'd1;
@@ -253,5 +258,17 @@ module ldpc_bist (
   end
 
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) halt == (state != IDLE));
+
+  // done, passed and the fail flags cross to jtag_tck bit by bit, each bound
+  // to one clk period (ldpc_dec, u_sync_bist_status). passed and the flags
+  // must not change at the edge that raises done nor at the edge before it,
+  // so that they reach the first stage at least one period ahead of done and
+  // the TCK edge that first takes done also takes their final values.
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    $rose(done) |-> {fail_flags, passed} == $past({fail_flags, passed}, 1) &&
+                    {fail_flags, passed} == $past({fail_flags, passed}, 2));
+
+  // passed is formed before done and must still agree with the flags
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) done |-> passed == (fail_flags == 16'd0));
 
 endmodule

@@ -88,6 +88,9 @@ module ldpc_tap (
         end
         CAPTURE_IR: begin
           instruction_shift <= IDCODE;
+          // Withdraw the request at every instruction scan, so that each
+          // Update-IR that loads BIST_RUN raises it again, also over BIST_RUN
+          bist_request <= 1'b0;
         end
         SHIFT_IR: begin
           instruction_shift <= {tdi, instruction_shift[3:1]};

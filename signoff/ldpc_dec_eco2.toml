@@ -110,7 +110,7 @@ reason = "BIST request from the TAP into the core clock through ldpc_sync"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bist.done", "u_bist.passed", "u_input_ring.g_bank[*].u_sram.u_compare.fail", "u_output_buffer.u_bank_even.u_compare.fail", "u_output_buffer.u_bank_odd.u_compare.fail", "u_rollback.g_half[*].u_sram.u_compare.fail"]
-reason = "BIST done, passed and the sixteen fail flags into the TAP, each bit through its own ldpc_sync stage; the flags are final before done rises and stay until rst_n"
+reason = "BIST done, passed and the sixteen fail flags into the TAP, each bit through its own ldpc_sync stage; passed and the fail flags are final at least four clk cycles before done rises (ldpc_bist.sv asserts that they do not change in the two cycles before it) and stay until rst_n, and the TAP takes them only with the synchronized done bit"
 
 # Power of the sustained workload. The grid is fed through the block's five
 # TopMetal2 pins a rail, which stand where the chip's taps reach the block.
