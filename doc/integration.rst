@@ -596,9 +596,10 @@ Resets
 ------
 
 Every reset is asynchronous and active low. ``rst_n`` and ``s_axi_aresetn``
-are asserted and released through a synchronizer in their own domain, so
-the clocks must run while a reset is held, and a reset must be held for at
-least four cycles of its clock. ``jtag_trst_n`` clears the TAP directly.
+are asserted and released through a synchronizer in their own domain, so a
+reset must be held while its clock runs for at least four cycles. A reset may
+be asserted before its clock starts, as a power-on reset is. ``jtag_trst_n``
+clears the TAP directly.
 The effect of each reset alone is given in ``doc/interface.rst``, section
 Resets.
 
@@ -631,19 +632,21 @@ Resets.
 
 The interface description sets no order of release. Each domain sees the
 other's reset through a register (``doc/design_review.rst``, R12 and S4),
-so at power-up you can assert all three resets with the clocks running and
-release them in any order. Note the following consequences:
+so at power-up you can assert all three resets, also before the clocks
+start, and release them in any order. Note the following consequences:
 
 * If ``rst_n`` is released first, frames are taken into the input ring but
   not loaded until ``s_axi_aresetn`` is released too.
-* A configuration write takes effect from the next frame whose load starts
-  after the write response. Write the configuration registers before you
-  send the first frame if that frame must decode with other values than the
-  reset values.
+* A frame decodes with the configuration that holds when its load starts
+  (``doc/interface.rst``, section Register file). Write the configuration
+  registers before you send the first frame if that frame must decode with
+  other values than the reset values.
 * The first rising edge of ``jtag_tck`` after ``jtag_trst_n`` is released
   already moves the TAP, so release it with ``jtag_tms`` high or with
   ``jtag_tck`` stopped.
-* After memory BIST the decoder stays halted until ``rst_n`` is asserted.
+* From a memory BIST request the decoder stays halted until ``rst_n`` is
+  asserted. A ``BIST_RUN`` loaded while ``rst_n`` holds the core in reset is
+  dropped.
 
 TAP and memory BIST
 -------------------
@@ -670,17 +673,21 @@ Memory BIST tests all 16 macros at the core clock. You run it as follows:
    ``scan_mode`` and ``scan_en`` low, and release the resets.
 #. Load ``BIST_RUN``. The request stops the decoder, and the frames inside
    the block are discarded (``doc/interface.rst``, section Memory BIST).
-#. Load ``BIST_STATUS`` and read it until bit 0 (done) is set, about 3,900
-   ``clk`` cycles after the request. Bit 1 is set when every macro passed,
-   and bits 17 to 2 are the fail flags in the order of ``BIST_RESULT``.
-   ``STATUS`` and ``BIST_RESULT`` give the same result over AXI.
+#. Load ``BIST_STATUS`` and read it until bit 0 (done) is set, about 3,610
+   ``clk`` cycles after the request with ``jtag_tck`` at 20 MHz. Bit 1 is set
+   when every macro passed, and bits 17 to 2 are the fail flags in the order
+   of ``BIST_RESULT``. Bits 17 to 1 read 0 until done is set, and the first
+   read that shows done holds the final result. ``STATUS`` and
+   ``BIST_RESULT`` give the same result over AXI.
 #. Assert ``rst_n`` for at least four ``clk`` cycles before you send frames
    again.
 
-On the routed netlist of route 13 the procedure passes all 16 macros, with
-BIST done 3,870 ``clk`` cycles after the request (``make
-bist-netlist-sim``, ``runs/signoff-4.rst``). That simulation has no timing,
-and BIST at 150 MHz is covered by the bist mode of the sign-off timing.
+On the routed netlist of route 13 the procedure passes all 16 macros
+(``make bist-netlist-sim``, ``runs/signoff-4.rst``). Its polling of
+``BIST_STATUS`` first saw done 3,870 ``clk`` cycles after ``BIST_RUN`` was
+loaded. That is the time of the poll, and done was set before it. The
+simulation has no timing, and BIST at 150 MHz is covered by the bist mode of
+the sign-off timing.
 
 Scan
 ----

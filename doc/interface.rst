@@ -118,8 +118,7 @@ other beats. A beat is transferred in a cycle in which ``llr_valid`` and
 The input ring holds 22 frames. ``llr_ready`` is high while the ring can take
 the next beat: within a frame it stays high, and at a frame boundary it is
 high only while a free frame slot exists. ``llr_ready`` is low while the core
-domain is in reset, after memory BIST has been requested, and while the block
-is halted after BIST.
+domain is in reset, and from a memory BIST request until the next core reset.
 
 The input framing rules are:
 
@@ -158,11 +157,14 @@ address that is not listed, or a write to a read-only register, answers
 SLVERR and changes nothing.
 
 Configuration registers live in the ``s_axi_aclk`` domain. The core copies
-them when the load of a frame starts, so a write takes effect from the next
-frame whose load starts after the write response.
+them when the load of a frame starts, so a write takes effect from the first
+frame whose load starts after the ``s_axi_aclk`` cycle in which the write is
+accepted.
 
-Status registers live in the ``clk`` domain. While the core domain is in reset,
-an access to a status register answers SLVERR (read data 0).
+The status registers (``STATUS``, ``BIST_RESULT`` and ``FRAMES_IN`` to
+``MAX_PASS_CYCLES``) live in the ``clk`` domain. While the core domain is in
+reset, a read of a status register answers SLVERR (read data 0). ``ID`` and
+``PARAMS`` are constants and answer OKAY with their value also then.
 
 .. list-table::
    :header-rows: 1
@@ -182,7 +184,17 @@ an access to a status register answers SLVERR (read data 0).
      - ``STATUS``
      - RO
      - 0
-     - [0] decoding a frame, [1] halted after BIST, [2] BIST done, [3] BIST passed, [12:8] frames in the input ring, [20:16] frames in the output buffer
+     - * [0] busy, set while a frame is loaded, waits for an output slot or
+         is decoded
+       * [1] halted by BIST, set from the BIST request until ``rst_n``
+       * [2] BIST done
+       * [3] BIST passed, 0 until done is set
+       * [12:8] whole frames in the input ring, the frame being loaded
+         included
+       * [20:16] committed frames in the output buffer. A frame leaves the
+         count when its last beat is read from the buffer, up to six beats
+         before that beat is taken.
+       * [12:8] and [20:16] read 0 from the BIST request on.
    * - 0x008
      - ``BIST_RESULT``
      - RO
@@ -265,22 +277,24 @@ The reset values of ``BF_THRESHOLD``, ``T1`` to ``T3`` and ``LEVEL1`` to
 AXI4-Lite transfers
 ~~~~~~~~~~~~~~~~~~~
 
-The slave takes one write and one read at a time. A write is accepted in the
-cycle in which ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high and no
-write response is pending, with ``s_axi_awready`` and ``s_axi_wready`` high
-together. The response follows in a later cycle and is held until
-``s_axi_bready``. A read is accepted with ``s_axi_arready`` when no read data
-is pending, and its data follows in a later cycle and is held until
-``s_axi_rready``. The write and read channels are independent. A read that is
-accepted in the same cycle as a write to the same register returns the value
-from before the write.
+The slave takes one write and one read at a time. With no write response
+pending, a write is accepted in the ``s_axi_aclk`` cycle after
+``s_axi_awvalid`` and ``s_axi_wvalid`` are seen high together, with
+``s_axi_awready`` and ``s_axi_wready`` high together. The response is valid
+from the next cycle and is held until ``s_axi_bready``. With no read data
+pending, a read is accepted with ``s_axi_arready`` in the cycle after
+``s_axi_arvalid`` is seen high, and its data is valid from the next cycle and
+is held until ``s_axi_rready``. The write and read channels are independent.
+A read that is accepted in the same cycle as a write to the same register
+returns the value from before the write.
 
 Test access port
 ----------------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. ``jtag_trst_n``
 resets the TAP controller directly, so the first rising edge of ``jtag_tck``
-after its release already moves the state machine. Test-Logic-Reset selects
+after its release already moves the state machine. ``jtag_trst_n`` low also
+drives ``jtag_tdo`` and ``jtag_tdo_en`` low at once. Test-Logic-Reset selects
 ``IDCODE``.
 
 ===========  =======  ========  ==============================================
@@ -289,7 +303,8 @@ instruction  code     DR bits   function
 IDCODE       0001     32        0x10570001 (version 1, part 0x0570)
 BIST_RUN     1000     1         requests memory BIST at Update-IR
 BIST_STATUS  1001     18        [0] done, [1] passed, [17:2] fail flags in
-                                the order of ``BIST_RESULT``
+                                the order of ``BIST_RESULT``, [17:1] read 0
+                                until done is set
 BYPASS       1111     1         bypass; every other code also selects it
 ===========  =======  ========  ==============================================
 
@@ -299,32 +314,54 @@ Memory BIST
 -----------
 
 Memory BIST tests all 16 macros at the core clock through their BIST ports.
-The request from the TAP stops the decoder first. ``llr_ready`` falls, the
-frame under decode is abandoned, and the output side finishes the beat that it
-is presenting (``dec_valid`` stays high until that beat is taken) and then
-keeps ``dec_valid`` low. Frames still in the input ring and the output buffer
-are discarded. Every memory enable is held low for at least one cycle before
-and after each change of a macro's ``BIST_EN``, as the SRAM datasheet requires.
-Each macro is then tested with March C- through port A. Two more elements
-follow, one up and one down the addresses, each reading the word through
-port B and then writing its complement through port A, so that port B reads
-both values at every address. The single-port macros take only the writes of
-these elements. Done is set exactly 3,603 ``clk`` cycles after ``llr_ready``
-falls, of which 3,584 are the March elements (14 accesses at each of 256
-addresses), and about 3,900 cycles after the request. The result is in
-``STATUS``, ``BIST_RESULT`` and the TAP's ``BIST_STATUS`` register. After BIST the decoder
-stays halted until ``rst_n`` is asserted.
+The request from the TAP stops the decoder first. ``llr_ready`` falls and the
+frame under decode is abandoned. From the cycle in which ``llr_ready`` falls,
+the output side presents no new beat, and a beat already presented stays
+until it is taken. Frames still in the input ring and the output buffer are
+discarded. BIST clears none of ``FRAMES_IN``, ``FRAMES_OUT``,
+``FRAMES_FAILED``, ``LAST_FRAME`` and ``MAX_PASS_CYCLES``, and frames that
+BIST discards stay counted in ``FRAMES_IN``.
+
+Every memory enable is held low for at least one cycle before and after each
+change of a macro's ``BIST_EN``, as the SRAM datasheet requires. Each macro is
+then tested with March C- through port A. Two more elements follow, one up and
+one down the addresses, each reading the word through port B and then writing
+its complement through port A, so that port B reads both values at every
+address. The single-port macros take only the writes of these elements.
+
+Done is set exactly 3,603 ``clk`` cycles after ``llr_ready`` falls, of which
+3,584 are the March elements (14 accesses at each of 256 addresses). With
+``jtag_tck`` at 20 MHz, ``llr_ready`` falls about 7 ``clk`` cycles after the
+falling edge of ``jtag_tck`` in Update-IR of ``BIST_RUN`` (more at a slower
+``jtag_tck``), so done is set about 3,610 cycles after the request. The result
+is in ``STATUS``, ``BIST_RESULT`` and the TAP's ``BIST_STATUS`` register.
+The first read of ``BIST_STATUS`` that shows done also shows the final passed
+bit and fail flags. The flags of ``BIST_RESULT`` are set at the first mismatch
+and are final when done is set. The decoder stays halted, with the result
+held, until ``rst_n`` is asserted.
+
+Each Update-IR that loads ``BIST_RUN`` is a request of its own, also when the
+instruction register already holds ``BIST_RUN``, because the TAP withdraws the
+request at every Capture-IR and in Test-Logic-Reset. The BIST controller takes
+a new request only when it is idle:
+
+* A ``BIST_RUN`` while BIST runs is ignored, and the test runs to its end.
+* A ``BIST_RUN`` while the block is halted after BIST is ignored.
+* A ``BIST_RUN`` whose Update-IR comes while ``rst_n`` holds the core in reset
+  is dropped, so you load ``BIST_RUN`` again after the reset. For the same
+  reason an instruction register that still holds ``BIST_RUN`` does not
+  restart BIST after ``rst_n``.
 
 Resets
 ------
 
 Each reset is asserted and released through a synchronizer in its own domain,
-so the clocks must run while a reset is held, and a reset must be held for at
-least four cycles of its clock. The core domain's flops clear three ``clk``
-cycles after ``rst_n`` falls, and the AXI domain's flops clear two
-``s_axi_aclk`` cycles after ``s_axi_aresetn`` falls. Each domain warns the other
-one cycle earlier, so that the other domain stops using the crossing before any
-flop changes.
+so a reset must be held while its clock runs for at least four cycles. A reset
+may be asserted before its clock starts, as a power-on reset is. The core
+domain's flops clear three ``clk`` cycles after ``rst_n`` falls, and the AXI
+domain's flops clear two ``s_axi_aclk`` cycles after ``s_axi_aresetn`` falls.
+Each domain warns the other one cycle earlier, so that the other domain stops
+using the crossing before any flop changes.
 
 =====================  ====================================================
 reset alone            effect
@@ -347,9 +384,9 @@ reset alone            effect
                        that has started runs to its end.
 =====================  ====================================================
 
-In the first cycle after a reset ends at its pin, the domain is still in reset
-internally, so a transfer offered then is accepted a few cycles later, when
-the ready signals rise.
+``llr_ready`` rises at the fourth ``clk`` edge after ``rst_n`` rises. For a
+request that is waiting, ``s_axi_awready`` and ``s_axi_arready`` rise at the
+third ``s_axi_aclk`` edge after ``s_axi_aresetn`` rises.
 
 Scan
 ----
