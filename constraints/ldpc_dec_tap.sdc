@@ -8,8 +8,10 @@ set tap_budget [expr {0.5 * [get_property [get_clocks jtag_tck] period]}]
 set_input_delay {*}$tap_outside -max $tap_budget [get_ports {jtag_tms jtag_tdi}]
 set_input_delay {*}$tap_outside -min 0.0 [get_ports {jtag_tms jtag_tdi}]
 
-# State the TDO budget against the falling edge of TCK. TDO and its enable
-# change on the falling edge and are sampled on the next rising edge, so a
-# budget against the rising edge would leave the block no time after launch.
-set_output_delay {*}$tap_outside -clock_fall -max $tap_budget [get_ports {jtag_tdo jtag_tdo_en}]
-set_output_delay {*}$tap_outside -clock_fall -min 0.0 [get_ports {jtag_tdo jtag_tdo_en}]
+# Constrain TDO and its enable against the rising edge at which the test
+# controller or the next device samples them. They change on the falling
+# edge, half a period earlier, and the outside takes that half period, so
+# the block's own delay from the falling edge to the pin shows as negative
+# slack (signoff/pending, tap_tdo_budget).
+set_output_delay {*}$tap_outside -max $tap_budget [get_ports {jtag_tdo jtag_tdo_en}]
+set_output_delay {*}$tap_outside -min 0.0 [get_ports {jtag_tdo jtag_tdo_en}]

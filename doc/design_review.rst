@@ -56,8 +56,8 @@ adopted, and the test or run that covers it. Bench runs are named by their
    * - R8
      - TDO changes on the falling edge, so a 25 ns output delay against the rising edge leaves about -1.5 ns.
      - serious
-     - The TDO budget is stated against the falling edge of ``jtag_tck`` in the SDC.
-     - ``func`` timing of ``jtag_tdo`` and ``jtag_tdo_en`` at both corners.
+     - None in the block. The budget is stated against the rising edge at which TDO is sampled, with half the period outside, and the miss stands open in ``signoff/pending`` with its figure.
+     - ``func``, ``shift`` and ``bist`` timing of ``jtag_tdo`` and ``jtag_tdo_en`` at every corner (items ``output_setup``).
    * - R9
      - The AXI and core clock trees share no cells, and their insertion delays differ by about 2 ns, so hold fails on every crossing.
      - serious

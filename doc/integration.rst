@@ -549,7 +549,7 @@ constraints in ``constraints/`` set them as given here.
      - 25.0 / 0.0
      -
    * - ``jtag_tdo``, ``jtag_tdo_en``
-     - ``jtag_tck`` falling
+     - ``jtag_tck`` rising
      - all
      -
      - 25.0 / 0.0
@@ -567,7 +567,12 @@ constraints in ``constraints/`` set them as given here.
 ``dec_ready`` belongs to the output interface but drives the load enables
 of the ``dec_`` port registers directly, so it has the 3.0 ns of the LLR
 inputs. ``jtag_tdo`` and ``jtag_tdo_en`` change on the falling edge of
-``jtag_tck``, and their budget counts from that edge. ``scan_mode`` and
+``jtag_tck`` and are sampled on the next rising edge, against which their
+budget counts. The outside then takes the whole half period, so the block's
+own delay from the falling edge to the pin (about 0.8 to 1.4 ns at the slow
+corner) is a miss that stands open in ``signoff/pending``. The chip must
+give these two ports less than half the period outside, or sample TDO
+later. ``scan_mode`` and
 ``scan_en`` are held constant in each mode (0 in func and bist, 1 in shift)
 and have no budget at sign-off. The resets have no budget either, only a
 bound on their wire inside the block (see `Resets`_).
