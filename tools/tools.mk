@@ -150,10 +150,15 @@ equiv-placed: equiv-synth place
 
 # The routed netlist against the placed one, which the two proofs above
 # tie to the RTL. The tree, hold buffers and resized cells are the changes.
+# A release whose logic changed in metal sets the golden netlist and the
+# proofs that tie it to the RTL.
 EQUIV_ROUTED_NETLIST ?= $(FINAL_DIR)/$(DESIGN).v
+EQUIV_ROUTED_GOLDEN ?= $(PLACED_REPORTS)/placed.v
+EQUIV_ROUTED_PREREQUISITES ?= equiv-placed final-files
 .PHONY: equiv-routed
-equiv-routed: equiv-placed final-files
-	$(EQUIV_SETTINGS) tools/equiv.sh routed $(EQUIV_ROUTED_NETLIST) $(PLACED_REPORTS)/placed.v
+equiv-routed:
+	$(MAKE) --no-print-directory $(EQUIV_ROUTED_PREREQUISITES)
+	$(EQUIV_SETTINGS) tools/equiv.sh routed $(EQUIV_ROUTED_NETLIST) $(EQUIV_ROUTED_GOLDEN)
 
 # Same check by the tool's name
 .PHONY: eqcheck check-supply
