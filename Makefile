@@ -71,6 +71,7 @@ include scripts/pin_table.mk
 include eco/eco.mk
 include eco2/eco2.mk
 include eco3/eco3.mk
+include eco4/eco4.mk
 include scripts/spares.mk
 # The release switch sets the hand-off's inputs before its rules are read
 include scripts/eco_switch.mk
@@ -150,8 +151,8 @@ ci:
 
 # Sign-off: layout to GDS, the whole sign-off run on it, then the project's
 # own checks on the same layout. SIGNOFF_FLAGS=--release applies the
-# release bars, and ECO=eco1, ECO=eco2 or ECO=eco3 signs off the release
-# 1.1, 1.2 or 1.3 ECO.
+# release bars, and ECO=eco1, ECO=eco2, ECO=eco3 or ECO=eco4 signs off the
+# release 1.1, 1.2, 1.3 or 1.4 ECO.
 .PHONY: signoff
 signoff:
 	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/signoff.sh

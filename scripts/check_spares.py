@@ -318,13 +318,16 @@ class Report:
         self.results.append((check, not failures))
 
 
-def classify(layout, masters):
-    """Spares, spare ties, macros and logic cells of the DEF."""
+def classify(layout, masters, used):
+    """Spares, spare ties, macros and logic cells of the DEF. A spare that a
+    metal-only change took into the logic counts as logic."""
     spares, ties, macros, logic = [], [], [], []
     for name, component in layout.components.items():
         master = masters[component[0]]
         if master.kind.startswith("BLOCK"):
             macros.append(name)
+        elif name in used:
+            logic.append(name)
         elif name.startswith("spare_"):
             match = GROUP_NAME.match(name)
             (ties if match and match.group(2) in TIE_ROLES else spares).append(name)
@@ -350,8 +353,13 @@ def check_count(report, spares, synth_cells, synth_path):
                                      f"(at least {needed})")
 
 
-def check_mix(report, layout, spares, ties):
+def check_mix(report, layout, spares, ties, used):
     groups = {}
+    used_roles = {}
+    for name in used:
+        match = GROUP_NAME.match(name)
+        if match:
+            used_roles.setdefault(match.group(1), set()).add(match.group(2))
     failures = []
     expected = dict(SPARE_ROLES, **TIE_ROLES)
     for name in spares + ties:
@@ -364,7 +372,7 @@ def check_mix(report, layout, spares, ties):
     for number, members in sorted(groups.items()):
         group = f"spare_g{number}"
         problems = []
-        missing = [role for role in expected if role not in members]
+        missing = [role for role in expected if role not in members and role not in used_roles.get(number, ())]
         if missing:
             problems.append(f"{group} lacks {', '.join(f'{group}_{role}' for role in missing)}")
         for role, name in sorted(members.items()):
@@ -372,7 +380,7 @@ def check_mix(report, layout, spares, ties):
             if master != expected[role]:
                 problems.append(f"{name} is {master}, not {expected[role]}")
         failures.extend(problems)
-        if not problems:
+        if not problems and number not in used_roles:
             complete[group] = [members[role] for role in SPARE_ROLES]
     numbers = sorted(int(number) for number in groups)
     if numbers and numbers != list(range(len(numbers))):
@@ -381,8 +389,9 @@ def check_mix(report, layout, spares, ties):
                         f"{', '.join(f'spare_g{number:03d}' for number in gaps[:SHOWN])}")
     if not groups:
         failures.insert(0, "no spare groups in the DEF")
+    in_use = f", {len(used_roles)} groups with spares in use" if used_roles else ""
     report.result("mix", failures, f"{len(complete)} complete groups of {len(SPARE_ROLES)} spares "
-                                   f"and {len(TIE_ROLES)} ties")
+                                   f"and {len(TIE_ROLES)} ties{in_use}")
     return complete
 
 
@@ -735,10 +744,10 @@ def check_placed(report, layout, masters, spares, ties):
                                       f"inside the core, on no other cell")
 
 
-def check_netlist(report, layout, masters, cells, spares, ties, def_pins):
+def check_netlist(report, layout, masters, cells, spares, ties, def_pins, used):
     failures = []
     names = set(spares) | set(ties)
-    netlist_names = {name for name in cells if name.startswith("spare_")}
+    netlist_names = {name for name in cells if name.startswith("spare_") and name not in used}
     for name in sorted(names - netlist_names):
         failures.append(f"{name} is in the DEF, not in the netlist")
     for name in sorted(netlist_names - names):
@@ -768,6 +777,49 @@ def check_netlist(report, layout, masters, cells, spares, ties, def_pins):
         failures.insert(0, "no spare cells to compare")
     report.result("netlist", failures, f"{len(names)} spares and ties with the same cell types and nets in the "
                                        f"netlist and the DEF, {len(logic)} instances in both")
+
+
+def read_used(path):
+    """Spares that a metal-only change took into the logic, one name a line."""
+    names = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.split("#", 1)[0].strip()
+            if line:
+                names.append(line)
+    if len(set(names)) != len(names):
+        raise InputError(f"{path} names a spare twice")
+    return names
+
+
+def check_used(report, layout, masters, used):
+    """Each spare named as used is a spare of the mix, drives a net and has
+    no input left on a tie cell."""
+    failures = []
+    pins, doubled = spare_pins(layout, [name for name in used if name in layout.components])
+    failures.extend(doubled)
+    for name in used:
+        match = GROUP_NAME.match(name)
+        if not match or match.group(2) not in SPARE_ROLES:
+            failures.append(f"{name} is named as used and is no spare of the mix")
+            continue
+        if name not in layout.components:
+            failures.append(f"{name} is named as used and is not in the DEF")
+            continue
+        master = masters[layout.components[name][0]]
+        outputs = master.signal_pins("OUTPUT")
+        if not any(pin in pins[name] and len(layout.nets[pins[name][pin]]) > 1 for pin in outputs):
+            failures.append(f"{name} is named as used and drives nothing")
+        for pin in master.signal_pins("INPUT"):
+            net = pins[name].get(pin)
+            if net is None:
+                failures.append(f"{name} is named as used and its input {pin} is open")
+                continue
+            ties = [instance for instance, driver_pin in layout.nets[net]
+                    if instance in layout.components and layout.components[instance][0] in TIE_CELLS]
+            if ties:
+                failures.append(f"{name} is named as used and its input {pin} is still tied by {ties[0]}")
+    report.result("used", failures, f"{len(used)} spares in use, each driving a net with no input tied")
 
 
 def read_dont_touch(path, top):
@@ -841,6 +893,7 @@ def main():
     parser.add_argument("--dont-touch", required=True,
                         help="dont_touch flags of the spares and their nets, from scripts/spare_dont_touch.tcl")
     parser.add_argument("--chains", type=int, default=16)
+    parser.add_argument("--used", help="spares that a metal-only change took into the logic, one name a line")
     parser.add_argument("--distance", type=float, default=200.0,
                         help="Manhattan reach, um, from a logic cell to every cell of a group")
     parser.add_argument("--halo", type=float, default=10.0,
@@ -869,11 +922,12 @@ def main():
             raise InputError(f"{len(unknown)} cell types of the netlist are in no LEF, first {unknown[0]}")
         synth_cells = len(read_verilog(args.synth, args.top))
         flags = read_dont_touch(args.dont_touch, args.top)
+        used = read_used(args.used) if args.used else []
     except (InputError, OSError, ValueError) as error:
         print(f"check-spares: FAIL, cannot read the inputs: {error}")
         return 2
 
-    spares, ties, macros, logic = classify(layout, masters)
+    spares, ties, macros, logic = classify(layout, masters, set(used))
     print(f"check-spares: {len(spares)} spares, {len(ties)} spare ties, {counted(len(macros), 'macro')}, "
           f"{len(logic)} logic cells")
     spare_names = spares + ties
@@ -882,15 +936,17 @@ def main():
     # Run every check, and fail at the end if any failed
     report = Report()
     check_count(report, spares, synth_cells, args.synth)
-    complete = check_mix(report, layout, spares, ties)
+    complete = check_mix(report, layout, spares, ties, set(used))
     check_distance(report, layout, masters, complete, logic, args.distance)
     check_macros(report, layout, masters, spares, ties, macros, args.halo)
     check_ties(report, layout, masters, spares, ties, def_pins, doubled)
     check_chain(report, masters, cells, spare_names, args.chains)
     check_clock(report, layout, masters, cells, spare_names, def_pins)
     check_placed(report, layout, masters, spares, ties)
-    check_netlist(report, layout, masters, cells, spares, ties, def_pins)
+    check_netlist(report, layout, masters, cells, spares, ties, def_pins, set(used))
     check_dont_touch(report, spares, ties, tie_net_names(def_pins), flags)
+    if used:
+        check_used(report, layout, masters, used)
 
     failed = [check for check, passed in report.results if not passed]
     elapsed = time.time() - start

@@ -90,7 +90,6 @@ step early make --no-print-directory early
 step slack make --no-print-directory check-placed-slack
 step equiv make --no-print-directory equiv
 step route make --no-print-directory check-routed
-step eco make --no-print-directory check-eco
 step routed-equiv make --no-print-directory equiv-routed
 routed_def=build/$DESIGN/final/$DESIGN.def
 step floorplan make --no-print-directory check-floorplan CHECK_DEF=$routed_def

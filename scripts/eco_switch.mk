@@ -2,9 +2,9 @@
 
 # Empty for release 1.0, or the name of an ECO: eco1 (eco/eco.mk) for
 # release 1.1, eco2 (eco2/eco2.mk) for release 1.2, eco3 (eco3/eco3.mk) for
-# release 1.3
+# release 1.3, eco4 (eco4/eco4.mk) for release 1.4
 ECO ?=
-RELEASE_ECOS = $(ECO_NAME) $(ECO2_NAME) $(ECO3_NAME)
+RELEASE_ECOS = $(ECO_NAME) $(ECO2_NAME) $(ECO3_NAME) $(ECO4_NAME)
 ifneq ($(strip $(ECO)),)
 ifeq ($(filter $(strip $(ECO)),$(RELEASE_ECOS)),)
 $(error ECO=$(ECO) is not a release: leave ECO empty for release 1.0, or set ECO to one of $(RELEASE_ECOS))
@@ -25,6 +25,11 @@ ifeq ($(strip $(ECO)),$(ECO3_NAME))
 SWITCH_BUILD = $(ECO3_BUILD)
 SWITCH_FINAL = $(ECO3_FINAL)
 SWITCH_RESULTS = $(ECO3_RESULTS)
+endif
+ifeq ($(strip $(ECO)),$(ECO4_NAME))
+SWITCH_BUILD = $(ECO4_BUILD)
+SWITCH_FINAL = $(ECO4_FINAL)
+SWITCH_RESULTS = $(ECO4_RESULTS)
 endif
 
 # The ECO's inputs for the checks and the hand-off. Synthesis, placement and
@@ -66,12 +71,26 @@ CHECK_ROUTED = $(if $(filter $(abspath $(SWITCH_FINAL)/$(DESIGN).def),$(abspath 
 EQUIV_ROOT = $(SWITCH_BUILD)/equiv
 EQUIV_ROUTED_NETLIST = $(SWITCH_FINAL)/$(DESIGN).v
 
-# Spare cells, which release 1.3 keeps
-ifeq ($(strip $(ECO)),$(ECO3_NAME))
+# Spare cells, which release 1.3 keeps and release 1.4 uses in part
+ifneq ($(filter $(strip $(ECO)),$(ECO3_NAME) $(ECO4_NAME)),)
 SPARES_DEF = $(SWITCH_FINAL)/$(DESIGN).def
 SPARES_NETLIST = $(SWITCH_FINAL)/$(DESIGN).v
 SPARES_DB = $(SWITCH_RESULTS)/6_final.odb
 SPARES_DONT_TOUCH = $(SWITCH_BUILD)/spares/dont_touch.txt
+endif
+
+# Release 1.4 starts from release 1.3, built at its own commit in a folder
+# of its own, which holds the scan stitching report. Its logic changed, so
+# its routed netlist is proved against the synthesized netlist of its RTL,
+# which equiv-synth proves against the RTL, and the spares that it took are
+# named to the spare check. It keeps every cell and rail of release 1.3,
+# and its rail model is held to the layout network of release 1.3.
+ifeq ($(strip $(ECO)),$(ECO4_NAME))
+SCAN_CHAINS_REPORT = $(ECO4_BASE_BUILD)/$(DESIGN)/pnr/reports/ihp-sg13g2/$(DESIGN)/base/scan_chains.txt
+EQUIV_ROUTED_GOLDEN = $(SYNTH_NETLIST)
+EQUIV_ROUTED_PREREQUISITES = equiv-synth
+SPARES_USED = $(ECO4_BUILD)/round/spares.used.txt
+EM_LAYOUT_RAILS = signoff/em_layout_rails_eco3.csv
 endif
 
 # Hand-off views

@@ -5,10 +5,10 @@ cd "$(dirname "$0")/.."
 
 DESIGN=ldpc_dec
 
-# Release 1.0, or an ECO on the routed database of the release before it
-# (eco1 for release 1.1, eco2 for release 1.2, eco3 for release 1.3). An
-# ECO has folders of its own, and its checks get ECO on the make command
-# line.
+# The flow's own layout of the RTL, or release 1.4, the ECO on the routed
+# database of release 1.3 (eco4). Releases 1.0 to 1.3 are signed off at
+# commit 502ec98, the last with their RTL. An ECO has folders of its own,
+# and its checks get ECO on the make command line.
 ECO=${ECO:-}
 case "$ECO" in
   '')
@@ -19,14 +19,18 @@ case "$ECO" in
     eco_args=()
     ;;
   eco1|eco2|eco3)
-    layout_target=$([ "$ECO" = eco1 ] && echo eco || echo "$ECO")
+    echo "signoff: FAIL, ECO=$ECO is release 1.${ECO#eco}, whose RTL is that of commit 502ec98: check out that commit to sign it off"
+    exit 1
+    ;;
+  eco4)
+    layout_target=eco4
     config=signoff/${DESIGN}_$ECO.toml
     routed_def=build/${DESIGN}_$ECO/final/$DESIGN.def
     suffix=_$ECO
     eco_args=(ECO="$ECO")
     ;;
   *)
-    echo "signoff: FAIL, ECO=$ECO is not a release: leave ECO empty for release 1.0, or set ECO=eco1, eco2 or eco3"
+    echo "signoff: FAIL, ECO=$ECO is not a release: leave ECO empty for the flow's layout, or set ECO=eco4"
     exit 1
     ;;
 esac
@@ -115,7 +119,7 @@ step bist make --no-print-directory bist-netlist-sim "${eco_args[@]}"
 step clocks make --no-print-directory check-clocks CLOCK_DB="$routed_def" "${eco_args[@]}"
 step floorplan make --no-print-directory check-floorplan CHECK_DEF="$routed_def" "${eco_args[@]}"
 step equiv make --no-print-directory equiv-routed "${eco_args[@]}"
-if [ "$ECO" = eco2 ] || [ "$ECO" = eco3 ]; then
+if [ "$ECO" = eco2 ] || [ "$ECO" = eco3 ] || [ "$ECO" = eco4 ]; then
   step spares make --no-print-directory check-spares "${eco_args[@]}"
 fi
 

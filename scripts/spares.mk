@@ -7,6 +7,8 @@ SPARES_NETLIST ?= build/ldpc_dec_eco2/final/ldpc_dec.v
 SPARES_SYNTH ?= $(SYNTH_NETLIST)
 SPARES_DB ?= $(ECO2_RESULTS)/6_final.odb
 SPARES_DONT_TOUCH ?= build/ldpc_dec_eco2/spares/dont_touch.txt
+# Spares that a metal-only change took into the logic, one name a line
+SPARES_USED ?=
 SPARES_LEFS ?= $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
                $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
                $(SRAM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
@@ -28,7 +30,8 @@ check-spares:
 	SPARES_DB=$(SPARES_DB) SPARES_DONT_TOUCH=$(SPARES_DONT_TOUCH) \
 	  $(PNR_EXE) -exit -no_init -threads 1 scripts/spare_dont_touch.tcl
 	$(SPARES_CHECK) --def $(SPARES_DEF) --netlist $(SPARES_NETLIST) --synth $(SPARES_SYNTH) \
-	  --lef $(SPARES_LEFS) --dont-touch $(SPARES_DONT_TOUCH) --top $(DESIGN) --chains $(SPARES_CHAINS)
+	  --lef $(SPARES_LEFS) --dont-touch $(SPARES_DONT_TOUCH) --top $(DESIGN) --chains $(SPARES_CHAINS) \
+	  $(if $(SPARES_USED),--used $(SPARES_USED))
 
 spare-table:
 	python3 scripts/spare_table.py --def $(SPARES_DEF) --lef $(SPARES_LEFS) --out $(SPARES_TABLE) \
@@ -52,7 +55,8 @@ check-spares-selftest:
 	    echo "spares-selftest: FAIL $$name differs from what make_cases.py writes"; failed=1; fi; \
 	  cp -r $(SPARES_CASE_DIR)/spares_good $$work && cp -r $$source/. $$work/; \
 	  $(SPARES_CHECK) --def $$work/block.def --netlist $$work/block.v --synth $$work/synth.v \
-	    --lef $$work/cells.lef --dont-touch $$work/dont_touch.txt --top spares_block --chains 1 > $$work.log 2>&1; status=$$?; \
+	    --lef $$work/cells.lef --dont-touch $$work/dont_touch.txt --top spares_block --chains 1 \
+	    $$([ -f $$work/used.txt ] && echo --used $$work/used.txt) > $$work.log 2>&1; status=$$?; \
 	  if [ $$name = spares_good ]; then \
 	    if [ $$status -eq 0 ]; then echo "spares-selftest: $$name passes"; \
 	    else echo "spares-selftest: FAIL $$name does not pass, see $$work.log"; failed=1; fi; \

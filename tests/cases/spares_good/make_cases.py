@@ -283,6 +283,9 @@ def bad_cases(good):
 
     block = case("spares_dont_touch_net", "net spare_g002_tie_b has no dont_touch in the database")
     block.loose_nets.add("spare_g002_tie_b")
+
+    block = case("spares_used", "spare_g000_inv_a is named as used and drives nothing")
+    block.used = ["spare_g000_inv_a"]
     return cases
 
 
@@ -302,6 +305,8 @@ def main():
             netlist_block.pins[instance][pin] = net
             files["block.v"] = write_netlist(netlist_block)
         files = {file: text for file, text in files.items() if text != good_files[file]}
+        if getattr(block, "used", None):
+            files["used.txt"] = "".join(name + "\n" for name in block.used)
         files["expect"] = expect + "\n"
         outputs[name] = files
 
