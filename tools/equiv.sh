@@ -61,6 +61,11 @@ for constant in $EQUIV_CONSTANTS; do
   constants+=("${constant%%=*}: ${constant#*=}")
 done
 constants=$(IFS=,; echo "${constants[*]}" | sed 's/,/, /g')
+resets=()
+for reset in ${EQUIV_RESETS:-}; do
+  resets+=("${reset%%=*}: ${reset#*=}")
+done
+resets=$(IFS=,; echo "${resets[*]}" | sed 's/,/, /g')
 
 if [ "$golden_kind" = rtl ]; then
   # The RTL has two reads past the end of an array, which give x
@@ -83,6 +88,13 @@ mode: replace
 clock: $(quoted $EQUIV_CLOCKS)
 control_rule: off
 constants: {$constants}
+END
+# Start both designs from their reset where the netlists' registers can
+# not be paired from any state
+if [ -n "$resets" ]; then
+  printf 'reset: {%s}\nreset_cycles: %s\n' "$resets" "${EQUIV_RESET_CYCLES:-8}" >> "$run/job.yaml"
+fi
+cat >> "$run/job.yaml" <<END
 threads: $EQUIV_THREADS
 budget_wall_s: $EQUIV_WALL_S
 report_json: report.json

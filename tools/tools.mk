@@ -133,11 +133,12 @@ $(PLACED_REPORTS)/placed.v: $(PNR_RESULTS)/3_place.odb
 # real build folder, since it refuses paths through the build link.
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 1200
+EQUIV_RESETS ?=
 EQUIV_ROOT ?= $(BUILD_DIR)/equiv
 EQUIV_SETTINGS = DESIGN=$(DESIGN) EQUIV_ROOT=$(EQUIV_ROOT) \
   EQUIV_LIBS="$(SYNTH_LIBS)" EQUIV_CLOCKS="clk s_axi_aclk jtag_tck" \
   EQUIV_CONSTANTS="scan_en=0 scan_mode=0" EQUIV_REMOVED_PORTS=scan_out \
-  EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
+  EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_RESETS="$(EQUIV_RESETS)" \
   RTL_DIR=$(RTL_DIR) RTL_FILES="$(RTL_FILES)"
 
 .PHONY: equiv-synth equiv-placed
