@@ -31,9 +31,10 @@ global_route -start_incremental
 # next state was D = (update and BIST_RUN) or (hold and Q), formed as the
 # inverse of an a22oi through one inverter. It becomes D and not
 # (state[3:1] == 3'b111), which is Capture-IR (4'hE) or Test-Logic-Reset
-# (4'hF), where D is already 0: an a21oi takes the a22oi's output as B1 and
-# state[3] and state[2] and state[1] as A1 and A2, and the old inverter
-# forms state[3] and state[2] from a spare nand2.
+# (4'hF), where D is already 0. The state flops reset to Test-Logic-Reset
+# on cells that clear, so each holds the complement of its bit. An a21oi
+# takes the a22oi's output as B1, state[3] and state[2] from a spare nor2
+# as A1, and state[1] from the old inverter as A2.
 set request [eco4_inst {u_tap.bist_request$_DFFE_PN0P_}]
 set request_d [eco4_pin_net $request D]
 set old_inverter [eco4_logic_driver $request_d]
@@ -44,22 +45,27 @@ set inverter_out [eco4_pin_net $old_inverter Y]
 if {[llength [eco4_logic_loads $inverter_out]] != 1 || [llength [$inverter_out getITerms]] != 2} {
   error "eco4: [$inverter_out getName] drives more than the request flop"
 }
-set state3 [eco4_pin_net [eco4_inst {u_tap.state[3]$_DFF_PN1_}] Q]
-set state2 [eco4_pin_net [eco4_inst {u_tap.state[2]$_DFF_PN1_}] Q]
-set state1 [eco4_pin_net [eco4_inst {u_tap.state[1]$_DFF_PN1_}] Q]
-set group [eco4_group $old_inverter {nand2_a aoi21}]
-set nand [eco4_take $group nand2_a]
+foreach bit {3 2 1} {
+  set flop [eco4_inst "u_tap.state\[$bit\]\$_DFF_PN1_"]
+  eco4_expect $flop sg13g2_*dfrbp*
+  set state_n($bit) [eco4_pin_net $flop Q]
+  if {[$state_n($bit) getName] eq "u_tap.state\[$bit\]"} {
+    error "eco4: u_tap.state\[$bit\] is not held as its complement"
+  }
+}
+set group [eco4_group $old_inverter {nor2_a aoi21}]
+set nor [eco4_take $group nor2_a]
 set aoi [eco4_take $group aoi21]
-set state32_n [eco4_new_net eco4_tap_state32_n]
-eco4_connect $nand A $state3
-eco4_connect $nand B $state2
-eco4_connect $nand Y $state32_n
-eco4_connect $old_inverter A $state32_n
+set state32 [eco4_new_net eco4_tap_state32]
+eco4_connect $nor A $state_n(3)
+eco4_connect $nor B $state_n(2)
+eco4_connect $nor Y $state32
+eco4_connect $old_inverter A $state_n(1)
 set load [lindex [$inverter_out getITerms] [expr {[[lindex [$inverter_out getITerms] 0] isInputSignal] ? 0 : 1}]]
 set request_next [eco4_new_net eco4_tap_request_next]
 eco4_connect [$load getInst] [[$load getMTerm] getName] $request_next
-eco4_connect $aoi A1 $inverter_out
-eco4_connect $aoi A2 $state1
+eco4_connect $aoi A1 $state32
+eco4_connect $aoi A2 $inverter_out
 eco4_connect $aoi B1 $not_next
 eco4_connect $aoi Y $request_next
 

@@ -91,6 +91,10 @@ EQUIV_ROUTED_GOLDEN = $(SYNTH_NETLIST)
 EQUIV_ROUTED_PREREQUISITES = equiv-synth
 SPARES_USED = $(ECO4_BUILD)/round/spares.used.txt
 EM_LAYOUT_RAILS = signoff/em_layout_rails_eco3.csv
+# The two netlists come from two syntheses, whose registers can be paired
+# only from reset; the proof took 18 minutes on a trial of the ECO
+EQUIV_RESETS = rst_n=0 s_axi_aresetn=0 jtag_trst_n=0
+EQUIV_WALL_S = 3600
 endif
 
 # Hand-off views
