@@ -36,12 +36,21 @@ eco4-base:
 # timed on the router's extraction of its last round. A stamp of its own
 # files and of the base commit redoes it when their content changes.
 ECO4_STAMP = $(ECO4_BUILD)/stamps/eco4.sha256
-ECO4_FILES = eco4/eco4.mk eco4/eco4_round.tcl eco4/eco4_procs.tcl eco/eco_procs.tcl eco/ldpc_dec_eco1.sdc
+ECO4_FILES = eco4/eco4.mk eco4/eco4_round.tcl eco4/eco4_procs.tcl eco4/cover_groups.py scripts/check_spares.py \
+  eco/eco_procs.tcl eco/ldpc_dec_eco1.sdc
 ECO4_ROUND_DB = $(ECO4_BUILD)/round/spares.odb
 $(ECO4_STAMP): FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(ECO4_FILES) $(SDC_FILES); echo $(ECO4_BASE_COMMIT); } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: eco4 inputs changed"; fi
+
+# Logic cells of release 1.3 that few complete spare groups reach, so that
+# the round takes only groups whose loss leaves every logic cell within
+# 200 um of another complete group, as the spare check holds
+ECO4_COVER = $(ECO4_BUILD)/round/cover.txt
+ECO4_COVER_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                  $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+                  $(SRAM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 
 .SECONDARY: $(ECO4_STAMP) $(ECO4_ROUND_DB)
 $(ECO4_ROUND_DB): $(ECO4_BASE_ROUND).odb $(ECO4_STAMP) $(ECO_SDC) $(ECO_RCX_SLOW) $(ECO_RCX_FAST)
@@ -49,7 +58,8 @@ $(ECO4_ROUND_DB): $(ECO4_BASE_ROUND).odb $(ECO4_STAMP) $(ECO_SDC) $(ECO_RCX_SLOW
 	mkdir -p $(@D) $(ECO4_RESULTS) $(ECO4_LOGS) $(ECO4_REPORTS)
 	cp $(ECO4_BASE_RESULTS)/1_2_yosys.v $(ECO4_BASE_RESULTS)/1_2_yosys.sdc $(ECO4_RESULTS)/
 	rm -f $(ECO4_REPORTS)/eco_route_drc.rpt
-	ECO_START_DB=$(abspath $<) ECO_END_DB=$(abspath $@) ECO_REPORT=$(abspath $(@:.odb=.rpt)) \
+	python3 eco4/cover_groups.py --def $(ECO4_BASE_ROUND).def --lef $(ECO4_COVER_LEFS) --out $(ECO4_COVER)
+	ECO4_COVER=$(abspath $(ECO4_COVER)) ECO4_GROUP_REACH=200 ECO_START_DB=$(abspath $<) ECO_END_DB=$(abspath $@) ECO_REPORT=$(abspath $(@:.odb=.rpt)) \
 	  ECO4_DIR=$(abspath eco4) ECO_RCX_SLOW=$(abspath $(ECO_RCX_SLOW)) ECO_RCX_FAST=$(abspath $(ECO_RCX_FAST)) \
 	  ECO_SPEF_SLOW=$(abspath $(ECO4_BASE_ROUND)).end.slow.spef \
 	  ECO_SPEF_FAST=$(abspath $(ECO4_BASE_ROUND)).end.fast.spef \

@@ -110,18 +110,56 @@ proc eco4_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The spare group nearest a cell that still has every role asked for. A
-# group is taken whole by one change, so that the used groups are few.
+# Read the cells that few complete groups reach, by group
+proc eco4_read_cover {path} {
+  set ::eco4_cover [dict create]
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    set groups [lrange $line 1 end]
+    foreach group $groups {
+      dict lappend ::eco4_cover $group $groups
+    }
+  }
+  close $file
+}
+
+# Logic cells that would be left with no complete group in reach, were a
+# group taken besides those already taken
+proc eco4_group_loss {group} {
+  if {![dict exists $::eco4_cover $group]} {
+    return 0
+  }
+  set taken [concat $::eco4_used_groups [list $group]]
+  set lost 0
+  foreach groups [dict get $::eco4_cover $group] {
+    set left 0
+    foreach other $groups {
+      if {[lsearch -exact $taken $other] < 0} {
+        set left 1
+        break
+      }
+    }
+    if {!$left} {
+      incr lost
+    }
+  }
+  return $lost
+}
+
+# Take, of the groups within reach of a cell that still have every role
+# asked for, the one whose loss leaves the fewest logic cells without a
+# complete group in reach, and of those the nearest. A group is taken whole
+# by one change, so that the used groups are few.
 proc eco4_group {anchor roles} {
   lassign [eco4_centre $anchor] ax ay
-  set best ""
-  set best_distance 0
+  set scale [[ord::get_db_block] getDbUnitsPerMicron]
   set groups [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^(spare_g[0-9]+)_} [$inst getName] -> group]} {
       dict lappend groups $group $inst
     }
   }
+  set candidates {}
   dict for {group cells} $groups {
     if {[lsearch -exact $::eco4_used_groups $group] >= 0} {
       continue
@@ -143,19 +181,28 @@ proc eco4_group {anchor roles} {
       incr sy $y
     }
     set n [llength $cells]
-    set distance [expr {abs($sx / $n - $ax) + abs($sy / $n - $ay)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $group
-      set best_distance $distance
-    }
+    lappend candidates [list $group [expr {double(abs($sx / $n - $ax) + abs($sy / $n - $ay)) / $scale}]]
   }
-  if {$best eq ""} {
+  set candidates [lsort -real -index 1 $candidates]
+  if {![llength $candidates]} {
     error "eco4: no free spare group with $roles"
   }
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate group distance
+    if {$best ne "" && $distance > $::env(ECO4_GROUP_REACH)} {
+      break
+    }
+    set lost [eco4_group_loss $group]
+    if {$best eq "" || $lost < $best_lost} {
+      set best $group
+      set best_distance $distance
+      set best_lost $lost
+    }
+  }
   lappend ::eco4_used_groups $best
-  set um [expr {double($best_distance) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-  puts "eco4: group $best, [format %.1f $um] um from [$anchor getName]"
-  puts $::report_file "eco4: group $best [$anchor getName] [format %.1f $um]"
+  puts "eco4: group $best, [format %.1f $best_distance] um from [$anchor getName], $best_lost logic cells left out of reach of a complete group"
+  puts $::report_file "eco4: group $best [$anchor getName] [format %.1f $best_distance] $best_lost"
   return $best
 }
 

@@ -19,6 +19,7 @@ set start_cells [llength [$block getInsts]]
 set ::eco4_touched [dict create]
 set ::eco4_used_groups {}
 set ::eco4_taken {}
+eco4_read_cover $::env(ECO4_COVER)
 
 # Time the start on the router's extraction of release 1.3's last round
 read_spef -corner slow $::env(ECO_SPEF_SLOW)

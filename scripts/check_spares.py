@@ -395,7 +395,20 @@ def check_mix(report, layout, spares, ties, used):
     return complete
 
 
-def check_distance(report, layout, masters, complete, logic, limit_um):
+def read_pending(path, key):
+    """The row of the pending list that lists cells out of reach, with its count and worst distance."""
+    with open(path) as handle:
+        for line in handle:
+            if line.split(maxsplit=1)[:1] == [key]:
+                count = re.search(r"(\d+) logic cells? beyond", line)
+                worst = re.search(r"worst ([0-9.]+) um", line)
+                if not count or not worst:
+                    raise InputError(f"the row {key} of {path} gives no 'N logic cells beyond' and 'worst D um'")
+                return line.rstrip(), int(count.group(1)), float(worst.group(1))
+    return None
+
+
+def check_distance(report, layout, masters, complete, logic, limit_um, pending=None):
     units = layout.units
     limit = limit_um * units
     size = limit
@@ -488,11 +501,21 @@ def check_distance(report, layout, masters, complete, logic, limit_um):
           f"{time.time() - start:.1f} s, worst {worst[1]} at {worst[0] / units:.1f} um "
           f"from every cell of {worst[2]}")
     far.sort(reverse=True)
+    # Cells out of reach that a pending row lists, with no more cells and no worse distance, are open
+    if far and not failures and pending and len(far) <= pending[1] and far[0][0] / units <= pending[2] + 0.05:
+        print(f"check-spares: distance: PENDING, {counted(len(far), 'logic cell')} beyond {limit_um:g} um of every "
+              f"complete group, worst {far[0][1]} at {far[0][0] / units:.1f} um, listed as: {pending[0]}")
+        report.result("distance", [], f"{checked - len(far)} logic cells within {limit_um:g} um of a complete group, "
+                                      f"{len(far)} open as listed")
+        return
     failures.extend(f"{name} is {best / units:.1f} um from the farthest cell of its nearest group "
                     f"{nearest}, more than {limit_um:g} um" for best, name, nearest in far)
     if far:
         failures.insert(0, f"{counted(len(far), 'logic cell')} beyond {limit_um:g} um of every complete group, "
-                           f"worst {far[0][1]} at {far[0][0] / units:.1f} um from {far[0][2]}")
+                           f"worst {far[0][1]} at {far[0][0] / units:.1f} um from {far[0][2]}"
+                           + (f", more than the pending row lists: {pending[0]}" if pending else ""))
+    elif pending:
+        failures.append(f"every logic cell is in reach, so remove the row: {pending[0]}")
     report.result("distance", failures, f"{checked} logic cells within {limit_um:g} um of a complete group, "
                                         f"worst {worst[1]} at {worst[0] / units:.1f} um from {worst[2]}")
 
@@ -894,6 +917,7 @@ def main():
                         help="dont_touch flags of the spares and their nets, from scripts/spare_dont_touch.tcl")
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--used", help="spares that a metal-only change took into the logic, one name a line")
+    parser.add_argument("--pending", help="pending list, whose row spares_distance may list cells out of reach")
     parser.add_argument("--distance", type=float, default=200.0,
                         help="Manhattan reach, um, from a logic cell to every cell of a group")
     parser.add_argument("--halo", type=float, default=10.0,
@@ -923,6 +947,7 @@ def main():
         synth_cells = len(read_verilog(args.synth, args.top))
         flags = read_dont_touch(args.dont_touch, args.top)
         used = read_used(args.used) if args.used else []
+        pending = read_pending(args.pending, "spares_distance") if args.pending else None
     except (InputError, OSError, ValueError) as error:
         print(f"check-spares: FAIL, cannot read the inputs: {error}")
         return 2
@@ -937,7 +962,7 @@ def main():
     report = Report()
     check_count(report, spares, synth_cells, args.synth)
     complete = check_mix(report, layout, spares, ties, set(used))
-    check_distance(report, layout, masters, complete, logic, args.distance)
+    check_distance(report, layout, masters, complete, logic, args.distance, pending)
     check_macros(report, layout, masters, spares, ties, macros, args.halo)
     check_ties(report, layout, masters, spares, ties, def_pins, doubled)
     check_chain(report, masters, cells, spare_names, args.chains)

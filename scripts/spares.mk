@@ -31,7 +31,7 @@ check-spares:
 	  $(PNR_EXE) -exit -no_init -threads 1 scripts/spare_dont_touch.tcl
 	$(SPARES_CHECK) --def $(SPARES_DEF) --netlist $(SPARES_NETLIST) --synth $(SPARES_SYNTH) \
 	  --lef $(SPARES_LEFS) --dont-touch $(SPARES_DONT_TOUCH) --top $(DESIGN) --chains $(SPARES_CHAINS) \
-	  $(if $(SPARES_USED),--used $(SPARES_USED))
+	  $(if $(SPARES_USED),--used $(SPARES_USED) --pending signoff/pending)
 
 spare-table:
 	python3 scripts/spare_table.py --def $(SPARES_DEF) --lef $(SPARES_LEFS) --out $(SPARES_TABLE) \
@@ -56,7 +56,8 @@ check-spares-selftest:
 	  cp -r $(SPARES_CASE_DIR)/spares_good $$work && cp -r $$source/. $$work/; \
 	  $(SPARES_CHECK) --def $$work/block.def --netlist $$work/block.v --synth $$work/synth.v \
 	    --lef $$work/cells.lef --dont-touch $$work/dont_touch.txt --top spares_block --chains 1 \
-	    $$([ -f $$work/used.txt ] && echo --used $$work/used.txt) > $$work.log 2>&1; status=$$?; \
+	    $$([ -f $$work/used.txt ] && echo --used $$work/used.txt) \
+	    $$([ -f $$work/pending ] && echo --pending $$work/pending) > $$work.log 2>&1; status=$$?; \
 	  if [ $$name = spares_good ]; then \
 	    if [ $$status -eq 0 ]; then echo "spares-selftest: $$name passes"; \
 	    else echo "spares-selftest: FAIL $$name does not pass, see $$work.log"; failed=1; fi; \

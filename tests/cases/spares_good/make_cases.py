@@ -286,6 +286,11 @@ def bad_cases(good):
 
     block = case("spares_used", "spare_g000_inv_a is named as used and drives nothing")
     block.used = ["spare_g000_inv_a"]
+
+    block = case("spares_reach_pending", "1 logic cell beyond 200 um of every complete group, worst u_inv_far at "
+                 "416.6 um from spare_g002, more than the pending row lists")
+    block.add("u_inv_far", "sg13g2_inv_1", 1180320, 97, {"A": "n_east", "Y": "n_far"})
+    block.pending = "spares_distance  1 logic cell beyond 200 um of every complete group, worst 400.0 um\n"
     return cases
 
 
@@ -305,6 +310,8 @@ def main():
             netlist_block.pins[instance][pin] = net
             files["block.v"] = write_netlist(netlist_block)
         files = {file: text for file, text in files.items() if text != good_files[file]}
+        if getattr(block, "pending", None):
+            files["pending"] = block.pending
         if getattr(block, "used", None):
             files["used.txt"] = "".join(name + "\n" for name in block.used)
         files["expect"] = expect + "\n"
