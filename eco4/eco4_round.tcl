@@ -149,7 +149,7 @@ if {[llength [$block getInsts]] != $start_cells} {
 }
 eco4_unroute_touched
 global_route -end_incremental
-eco_route_clean 4
+eco4_route_clean 8
 
 # Extract at both corners, and at the typical one for the power estimate
 eco_extract end
