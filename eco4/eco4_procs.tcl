@@ -236,3 +236,34 @@ proc eco4_unroute_touched {} {
   puts "eco4: [dict size $::eco4_touched] nets changed, $count of them unrouted"
   puts $::report_file "eco4: nets_changed [dict size $::eco4_touched]"
 }
+
+# Route again while the router's report holds violations, up to a number
+# of calls. A violation can stand between two nets that the change did not
+# touch, where the router keeps their old wires: take the wires off every
+# net in a violation and route those nets again, globally first.
+proc eco4_route_clean {calls} {
+  set block [ord::get_db_block]
+  set report $::env(REPORTS_DIR)/eco_route_drc.rpt
+  for {set call 1} {$call <= $calls} {incr call} {
+    detailed_route {*}[eco_route_args]
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set violations [regexp -all -line {^violation type:} $text]
+    puts "eco4: route call $call leaves $violations violations"
+    if {$violations == 0} {
+      return
+    }
+    set names [lsort -unique [regexp -all -inline {net:[^ \n]+} $text]]
+    global_route -start_incremental
+    foreach name $names {
+      set net [$block findNet [string map {\\ {}} [string range $name 4 end]]]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco4: net [$net getName] of a violation unrouted"
+      }
+    }
+    global_route -end_incremental
+  }
+  error "eco4: $violations router violations left after $calls calls"
+}
