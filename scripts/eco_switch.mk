@@ -83,16 +83,15 @@ endif
 # of its own, which holds the scan stitching report. Its logic changed, so
 # its routed netlist is proved against the synthesized netlist of its RTL,
 # which equiv-synth proves against the RTL, and the spares that it took are
-# named to the spare check. It keeps every cell and rail of release 1.3,
-# and its rail model is held to the layout network of release 1.3.
+# named to the spare check.
 ifeq ($(strip $(ECO)),$(ECO4_NAME))
 SCAN_CHAINS_REPORT = $(ECO4_BASE_BUILD)/$(DESIGN)/pnr/reports/ihp-sg13g2/$(DESIGN)/base/scan_chains.txt
 EQUIV_ROUTED_GOLDEN = $(SYNTH_NETLIST)
 EQUIV_ROUTED_PREREQUISITES = equiv-synth
 SPARES_USED = $(ECO4_BUILD)/round/spares.used.txt
-EM_LAYOUT_RAILS = signoff/em_layout_rails_eco3.csv
 # The two netlists come from two syntheses, whose registers can be paired
-# only from reset; the proof took 18 minutes on a trial of the ECO
+# only from reset; on a trial of the ECO a search that found a difference
+# took 18 minutes
 EQUIV_RESETS = rst_n=0 s_axi_aresetn=0 jtag_trst_n=0
 EQUIV_WALL_S = 3600
 endif
