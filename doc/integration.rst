@@ -242,47 +242,81 @@ the pins are those of release 1.0) were written on the clean clone of
      --run 'the whole sign-off of release 1.3 (``make signoff ECO=eco3``, ``runs/release-1.3.rst``)' \
      --out doc/integration_pins_eco3.rst
 
+Release 1.4
+-----------
+
+Release 1.4 is an ECO on the routed database of release 1.3
+(``runs/eco-4.rst``). It takes six spare cells into the logic for the two
+BIST mends of ``doc/interface.rst`` (a BIST_RUN loaded over BIST_RUN
+requests BIST, and BIST passed is set before done) and moves, adds or
+removes no cell, so this guide and the tables above hold for it, with the
+figures of release 1.3 for power, drop, tap currents, density, clocks and
+area (its whole sign-off, ``runs/release-1.4.rst``, gave 214.02 mW, 0.68%
+of drop, +0.135 ns of hold, a worst slew of 0.977 ns and a ``clk``
+insertion of 2.384 ns, as release 1.3). Two things differ:
+
+* ``jtag_tdo`` and ``jtag_tdo_en`` are timed against the rising edge of
+  ``jtag_tck`` at which they are sampled (`Port budgets`_), and miss by
+  1.247 ns at the slow corner and 0.592 ns at the fast.
+* Six spares are in use (`Spare cells and metal-only changes`_).
+
+No hand-off views were built for release 1.4 (``make handoff ECO=eco4``
+was not run), and those of release 1.3 do not hold the 239 nets whose
+wires the change altered.
+
 Spare cells and metal-only changes
 ----------------------------------
 
-Every standard cell of the logic lies within 200 um (Manhattan, centre to
-centre) of every cell of one complete group, and the groups keep clear of
-the SRAMs and their 10 um halos. The mix of a group and its derivation are
+Up to release 1.3 every standard cell of the logic lies within 200 um
+(Manhattan, centre to centre) of every cell of one complete group, and the
+groups keep clear of the SRAMs and their 10 um halos. Release 1.4 takes
+six spares into the logic: ``nor2_a`` and ``aoi21`` of ``spare_g000``,
+``inv_a`` and ``nand2_a`` of ``spare_g016``, and ``nand2_a`` and
+``inv_a`` of ``spare_g055``. Those three groups are no longer complete,
+and 213 logic cells then lie beyond 200 um of every complete group, the
+worst at 266.2 um (``signoff/pending``, ``spares_distance``). The mix of a group and its derivation are
 given in the specification (``doc/spec.rst``, Spare cells). A spare's
 inputs are tied low by three ``sg13g2_tielo`` cells of its group, on nets
 ``spare_gNNN_low_a`` to ``_c``, and its outputs are open. The spares and
 their tie nets are dont_touch, so no repair or resizing takes them.
 ``make check-spares`` holds the routed DEF and netlist to these rules, and
 ``doc/integration_spares.rst``, written by ``make spare-table`` from the
-routed DEF, lists every group with its place.
+routed DEF of release 1.2, lists every group with its place.
 
-A functional change is made in metal only as follows. None of it was run
-for this release.
+A functional change is made in metal only as follows. Release 1.4 was
+made so (``eco4/``, ``runs/eco-4.rst``).
 
-1. Synthesize the changed RTL and compare it with the netlist of release
-   1.2, to find the registers whose fan-in changed.
-2. Map each changed cone onto the spares of the nearest group, with the
-   buffer for a long net and the flop for an added register.
-3. On the routed database of release 1.2, in a round of its own: start an
-   incremental global route, disconnect the used spares' inputs from their
-   tie nets and connect them and their outputs to the logic, destroy the
-   wires of every net whose pins changed, end the incremental global route
-   and route in detail. No cell is placed, moved or removed, fill and
-   decoupling cells included.
-4. Sign the change off with a configuration of its own, whose ``files.synth``
-   is the new netlist and whose frozen table starts at release 1.2 and
-   keeps its base layers:
+1. Synthesize the changed RTL. Synthesis restructures the whole netlist,
+   so find the registers whose next state changed from the RTL, and
+   their cones in the routed netlist from those registers.
+2. Map each changed cone onto the spares of one group within 200 um,
+   the group whose loss leaves the fewest logic cells out of reach of a
+   complete group, with the buffer for a long net and the flop for an
+   added register. Note that a register that resets to 1 is a clearing
+   cell that holds the complement of its bit.
+3. On the routed database, in a round of its own: start an incremental
+   global route, disconnect the used spares' inputs from their tie nets
+   and connect them and their outputs to the logic, destroy the wires of
+   every net whose pins changed, end the incremental global route and
+   route in detail. Where a violation stays between nets that the change
+   did not touch, destroy their wires too and route again. No cell is
+   placed, moved or removed, fill and decoupling cells included.
+4. Sign the change off with a configuration of its own, whose
+   ``files.synth`` is the new netlist, and whose frozen table starts at the
+   release before and keeps its placement and base layers, as
+   ``signoff/ldpc_dec_eco4.toml`` does:
 
    .. code-block:: toml
 
       [frozen]
-      start = "build/ldpc_dec_eco2/final/ldpc_dec.def"
-      keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-      reason = "a metal-only change on the spare cells of release 1.2"
+      start = "$start/final/ldpc_dec.def"
+      keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 
    ``base_layers`` holds every cell, fill included, in its place, so any
    change below the first metal fails it. A spare flop that joins a clock
-   changes the clock tree, and must then be listed under ``except``.
+   changes the clock tree, and must then be listed under ``except``. The
+   routed netlist and the new synthesized netlist come from two
+   syntheses, so prove them equal from reset (``EQUIV_RESETS``).
 
 Outline
 -------
@@ -569,8 +603,8 @@ of the ``dec_`` port registers directly, so it has the 3.0 ns of the LLR
 inputs. ``jtag_tdo`` and ``jtag_tdo_en`` change on the falling edge of
 ``jtag_tck`` and are sampled on the next rising edge, against which their
 budget counts. The outside then takes the whole half period, so the block's
-own delay from the falling edge to the pin (about 0.8 to 1.4 ns at the slow
-corner) is a miss that stands open in ``signoff/pending``. The chip must
+own delay from the falling edge to the pin (1.247 ns at the slow corner in
+release 1.4) is a miss that stands open in ``signoff/pending``. The chip must
 give these two ports less than half the period outside, or sample TDO
 later. ``scan_mode`` and
 ``scan_en`` are held constant in each mode (0 in func and bist, 1 in shift)

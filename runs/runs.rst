@@ -41,6 +41,9 @@ eco3-size    2026-12-23  ECO round    \-        \-          \-      ECO         
                                                                                 stopped
 eco3-clock   2026-12-23  ECO round    +0.314    0.0         +0.167  ECO         0          3,512,774          f93e8b2
 release-1.3  2026-12-23  ECO, GDS     +0.276    0.0         +0.135  ECO         0          3,512,774          f93e8b2
+eco4-t1      2026-12-24  ECO round    -1.395    -2.7        +0.181  ECO         0          3,652,075          trial
+eco4         2026-12-24  ECO round    -1.305    -2.6        +0.167  ECO         0          3,512,774          026525a
+release-1.4  2026-12-24  ECO, GDS     -1.247    -2.5        +0.135  ECO         0          3,512,774          7c41358
 ===========  ==========  ===========  ========  ==========  ======  ==========  =========  =================  ======
 
 For routes 7 to 13 the overflow and area were read afterwards from the
@@ -97,3 +100,14 @@ and stopped after three detailed routes left 72, 27 and 21 violations, so
 it has no slack. Release 1.3 is round clock with the fill and the finish,
 built and judged by ``make signoff ECO=eco3`` on the clean clone
 (``release-1.3.rst``); its DEF has the SHA-256 ``72681e11...``.
+
+The ECO 4 rows are ``make eco4`` (``runs/eco-4.rst``). From release 1.4 on
+the setup figures are those of ``jtag_tdo`` and ``jtag_tdo_en``, timed
+against the rising edge at which they are sampled; the register paths of
+release 1.4 meet at +0.281 ns. Trial t1 ran on the routed database of
+release 1.2 from a working tree, with the first patch of the TAP request,
+which was wrong, and the router's extraction; round eco4 is the round of
+commit ``026525a`` on release 1.3. Release 1.4 is that round with the
+fill and the finish, built and judged by ``make signoff ECO=eco4`` on a
+clean clone (``release-1.4.rst``), with sign-off's figures; its DEF has
+the SHA-256 ``1f1652fa...``.

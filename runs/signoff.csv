@@ -79,3 +79,23 @@ ldpc_dec_eco3,setup_slack_ns,0.275861
 ldpc_dec_eco3,synth_cells,93673
 ldpc_dec_eco3,timed_endpoints,106503
 ldpc_dec_eco3,wire_length_um,1.2919e+07
+ldpc_dec_eco4,bench_clean_frame_cycles,69
+ldpc_dec_eco4,bench_cycles,2636
+ldpc_dec_eco4,bench_pairs,40
+ldpc_dec_eco4,bench_pass_cycles,31
+ldpc_dec_eco4,bench_workload_end_ns,72143
+ldpc_dec_eco4,bench_workload_start_ns,1803
+ldpc_dec_eco4,cell_area_um2,2.06406e+06
+ldpc_dec_eco4,core_area_um2,5.26398e+06
+ldpc_dec_eco4,die_area_um2,5.51333e+06
+ldpc_dec_eco4,excepted_endpoints,5282
+ldpc_dec_eco4,exceptions,17
+ldpc_dec_eco4,hold_slack_ns,0.134853
+ldpc_dec_eco4,max_delays_ns,94.9998
+ldpc_dec_eco4,pass_overhead_cycles,4.575
+ldpc_dec_eco4,period_ns,6.6666
+ldpc_dec_eco4,power_mw,214.022
+ldpc_dec_eco4,setup_slack_ns,-1.24681
+ldpc_dec_eco4,synth_cells,93779
+ldpc_dec_eco4,timed_endpoints,106503
+ldpc_dec_eco4,wire_length_um,1.29184e+07
