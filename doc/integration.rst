@@ -260,9 +260,9 @@ insertion of 2.384 ns, as release 1.3). Two things differ:
   1.247 ns at the slow corner and 0.592 ns at the fast.
 * Six spares are in use (`Spare cells and metal-only changes`_).
 
-No hand-off views were built for release 1.4 (``make handoff ECO=eco4``
-was not run), and those of release 1.3 do not hold the 239 nets whose
-wires the change altered.
+Its hand-off views are built by ``make handoff ECO=eco4`` into
+``build/handoff_eco4/``. Those of release 1.3 do not hold the 239 nets
+whose wires the change altered.
 
 Spare cells and metal-only changes
 ----------------------------------

@@ -119,4 +119,5 @@ register path of the round's report meets.
 Not run
 -------
 
-No hand-off views were built for release 1.4.
+The round was not tried with other reach limits than 200 um, and the
+groups were not chosen for their timing.

@@ -146,8 +146,19 @@ folder and ``SIGNOFF_JOBS=4``, beside the whole run above: 16 of 16 steps
 passed in 1,081 s (``flow`` 107 s, ``route`` 612 s, ``function`` 875 s
 beside them, ``selftests`` 110 s). CI no longer builds ECO 1.
 
+Hand-off
+--------
+
+At ``8246cc1``, which changes no input of the layout, ``make handoff
+ECO=eco4`` built the views of release 1.4 into ``build/handoff_eco4/`` in
+338 s, and ``make handoff-check ECO=eco4`` passed:
+
+.. code-block:: text
+
+   results: PASS, 6 stand-alone constraint sets time as the project's and give sign-off's worst slack, the fast model is the faster, database, DEF and netlist agree
+
 Not run
 -------
 
-No hand-off views were built for release 1.4, and the sign-off with the
-release bars was not run: it allows nothing open, and three items are.
+The sign-off with the release bars was not run: it allows nothing open,
+and three items are.
