@@ -144,7 +144,10 @@ CI
 ``.ci/run`` on a clean clone of ``a04d888`` with ``HOME`` set to an empty
 folder and ``SIGNOFF_JOBS=4``, beside the whole run above: 16 of 16 steps
 passed in 1,081 s (``flow`` 107 s, ``route`` 612 s, ``function`` 875 s
-beside them, ``selftests`` 110 s). CI no longer builds ECO 1.
+beside them, ``selftests`` 110 s). CI no longer builds ECO 1. On a clean
+clone of ``1873b14``, with the hand-off of release 1.4 the only other run
+for its first minutes, CI passed 16 of 16 steps in 888 s (``route``
+426 s, ``function`` 480 s beside the layout steps).
 
 Hand-off
 --------
