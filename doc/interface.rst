@@ -193,7 +193,9 @@ reset, a read of a status register answers SLVERR (read data 0). ``ID`` and
          included
        * [20:16] committed frames in the output buffer. A frame leaves the
          count when its last beat is read from the buffer, up to six beats
-         before that beat is taken.
+         before that beat is taken. A frame is counted here from the cycle
+         after its decode ends, so for that one cycle it shows in no field;
+         bit 0 may then be set, but for the next frame.
        * [12:8] and [20:16] read 0 from the BIST request on.
    * - 0x008
      - ``BIST_RESULT``
