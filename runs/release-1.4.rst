@@ -138,6 +138,34 @@ own worst rail segments are ``VDD`` 0.972 and ``VSS`` 1.199 of the
 allowance, as on release 1.3, shown and not judged, so the ``em_current``
 row stays 'tool:'.
 
+Rebuild at 186e67b
+------------------
+
+A clean clone of ``186e67b`` (a change to the documents only since
+``f8269c8``) with an empty build folder ran ``make signoff ECO=eco4
+SIGNOFF_FLAGS=--record`` on 2026-12-24 from 05:49 to 10:12 UTC (15,746
+s), beside CI on another clone for its first 29 minutes. ``make eco4``
+made the worktree of ``502ec98`` itself and built releases 1.0 to 1.4 in
+10,406 s. Every DEF came out as before: release 1.1 ``5debee7d...``,
+1.2 ``49b35c33...``, 1.3 ``72681e11...`` and 1.4 ``1f1652fa...``. The
+whole run ended as above, ``SIGNOFF OPEN ldpc_dec_eco4 (not signed
+off): 28 passed; open: slack, goals``, with the same figures: the rows
+that it wrote into ``runs/signoff.csv`` left the file unchanged. Every
+project check passed, ``em`` at once now that the rows file of release
+1.4 is committed:
+
+.. code-block:: text
+
+   em: VDD: the solver's worst rail segment at (3861.32, 1001.70), 0.1437 mA, 0.972 of the limit typical; the model with joins 25.03 % apart ... (at most 65.0 %) ok
+   em: VSS: the solver's worst rail segment at (3844.38, 1005.48), 0.1773 mA, 1.199 of the limit typical; the model with joins 33.28 % apart ... (at most 65.0 %) ok
+   em: PASS
+   signoff: total 15746 s, commit 186e67b
+
+This run tried the ``em_current`` row again: ``signoff`` 1.6d still joins
+each pin rectangle to its cell's node at 1 milliohm, and its rail figures
+are those above, so the row stays 'tool:'. The ``make signoff`` target
+still ends FAILED, as the whole run is open.
+
 CI
 --
 
