@@ -12,6 +12,7 @@ set_input_delay {*}$tap_outside -min 0.0 [get_ports {jtag_tms jtag_tdi}]
 # controller or the next device samples them. They change on the falling
 # edge, half a period earlier, and the outside takes that half period, so
 # the block's own delay from the falling edge to the pin shows as negative
-# slack (signoff/pending, tap_tdo_budget).
+# slack (signoff/pending, rows ldpc_dec:slack:output_setup/* and
+# ldpc_dec_eco4:slack:output_setup/*).
 set_output_delay {*}$tap_outside -max $tap_budget [get_ports {jtag_tdo jtag_tdo_en}]
 set_output_delay {*}$tap_outside -min 0.0 [get_ports {jtag_tdo jtag_tdo_en}]

@@ -5,20 +5,20 @@ ldpc_dec,bench_pairs,40
 ldpc_dec,bench_pass_cycles,31
 ldpc_dec,bench_workload_end_ns,72143
 ldpc_dec,bench_workload_start_ns,1803
-ldpc_dec,cell_area_um2,1.96694e+06
+ldpc_dec,cell_area_um2,1.99962e+06
 ldpc_dec,core_area_um2,5.26398e+06
 ldpc_dec,die_area_um2,5.51333e+06
-ldpc_dec,excepted_endpoints,5282
+ldpc_dec,excepted_endpoints,5278
 ldpc_dec,exceptions,17
-ldpc_dec,hold_slack_ns,0.055425
+ldpc_dec,hold_slack_ns,0.052163
 ldpc_dec,max_delays_ns,94.9998
 ldpc_dec,pass_overhead_cycles,4.575
 ldpc_dec,period_ns,6.6666
-ldpc_dec,power_mw,214.457
-ldpc_dec,setup_slack_ns,0.106652
-ldpc_dec,synth_cells,93673
-ldpc_dec,timed_endpoints,106503
-ldpc_dec,wire_length_um,1.29371e+07
+ldpc_dec,power_mw,215.288
+ldpc_dec,setup_slack_ns,-0.796396
+ldpc_dec,synth_cells,93779
+ldpc_dec,timed_endpoints,106501
+ldpc_dec,wire_length_um,1.29818e+07
 ldpc_dec_eco1,bench_clean_frame_cycles,69
 ldpc_dec_eco1,bench_cycles,2636
 ldpc_dec_eco1,bench_pairs,40
