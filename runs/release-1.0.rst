@@ -3,8 +3,10 @@ Release 1.0
 
 Release 1.0 is the layout of commit ``74899b3``, as ``make signoff``
 rebuilt it from a clean clone in whole run 5 (``runs/signoff-5.rst``). Its
-record, ``runs/signoff.csv``, is that run's and is committed as
-``bc8d65f``. In the same clone, on the same layout, the sign-off then ran
+record is that run's: the ``ldpc_dec`` rows of ``runs/signoff.csv`` as
+committed in ``bc8d65f`` and unchanged up to commit ``479fb3a``. From commit
+``504434b`` on, those rows hold the figures of the flow's layout of the
+mended RTL (``runs/signoff-6.rst``). In the same clone, on the same layout, the sign-off then ran
 once more with the release bars, which allow nothing open:
 
 .. code-block:: text

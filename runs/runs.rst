@@ -62,8 +62,9 @@ its figure is the worst slack after the placement repair, with no path
 failing. Routes 7 to 13 are described in ``route-7.rst``, route 9 also in
 ``grid-1.rst``. Trial rows were made from the working tree with changes
 that were taken back. Whole sign-off runs are recorded in ``signoff-1.rst``
-to ``signoff-5.rst`` and ``release-1.0.rst``. Runs 5 and release 1.0
-rebuilt route 13 from a clean clone (commit ``74899b3``), with a DEF of the
+to ``signoff-6.rst`` and ``release-1.0.rst``; run 6 judges the flow's
+layout of the mended RTL of release 1.4 and has no row in the table. Runs
+5 and release 1.0 rebuilt route 13 from a clean clone (commit ``74899b3``), with a DEF of the
 same content.
 
 The ECO rows are rounds of ``make eco`` on the routed database of release
